@@ -1,0 +1,251 @@
+Suining-TPI plan
+================
+
+Suining-TPI is the trigger-time interpolator of one channel of a four-channel oscilloscope acquisition ASIC. It watches the channel's 960 MS/s sample stream, which arrives as eight 10-bit samples per 120 MHz clock, flags trigger crossings to the trigger sequencer, and times each crossing that the sequencer qualifies to 1/256 of a sample. The ASIC carries four copies. This document is the specification of the block's structure, floorplan and clocking. What is seen at the ports and registers, and the arithmetic, are in the interface specification (doc/interface.rst), and the chip-level requirements on the block are in the integration notes (doc/integration.rst).
+
+We build one flat level, ``suining_tpi``, in IHP SG13G2 with OpenROAD-flow-scripts and our own floorplan, grid, clock, scan and repair scripts. The two crossing pipes are soft hierarchy (``u_pipe_0``, ``u_pipe_1``) and are kept together by placement, not hardened. Flat timing across a hierarchy therefore does not apply to this block.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - logic
+   * - clk_smp
+     - 8.333 ns
+     - deserializer, west edge
+     - ingress, history, dispatch, calibration, pipes, registers, FIFO write side
+   * - clk_sys
+     - 10.0 ns
+     - chip clock generator, west edge
+     - FIFO read side and record port
+   * - pclk
+     - 20.0 ns
+     - APB, north edge
+     - APB half of the register bridge
+   * - scan_clk
+     - 40.0 ns
+     - tester, west edge
+     - every flop in shift mode
+
+The functional clocks are asynchronous to each other. Each passes a clock mux (``tpi_clock_mux``) close to its pin, and test_mode selects scan_clk on all three. The modes are ``func`` (test_mode and scan_en at 0) and ``shift`` (both at 1, scan_clk alone). Setup uncertainty is 3% of each period and hold uncertainty 50 ps in both modes.
+
+Every path between two functional clocks goes through a synchronizer, a Gray-coded pointer or a register whose enable follows a synchronized handshake. These paths are bounded with ``set_max_delay -ignore_clock_latency`` of at most 8.333 ns and have no hold check. There is no clock group and no blanket false path.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - ingress
+     - tpi_ingress
+     - clk_smp
+     - sample port register, level compare, arming, eligibility, first-crossing encoder, candidate port register, slot counter, history write
+   * - history
+     - tpi_history, five tpi_sram_2p512x32
+     - clk_smp
+     - ring of 512 entries of {previous word, word}, written every slot and read once per qualify
+   * - dispatch
+     - tpi_dispatch
+     - clk_smp
+     - qualify port register, age check, history read, window selection, level and calibration choice, queue of four, credit check, hand-off to a pipe
+   * - calibration
+     - tpi_cal, tpi_sram_1p256x64
+     - clk_smp
+     - 64 settings of four sub-converter words, loader, shadow bank and two active banks
+   * - crossing pipe
+     - tpi_pipe, tpi_correct, tpi_bisect, two tpi_sram_1p256x48
+     - clk_smp, gated
+     - correction, staging register, bisection with four interleaved crossings, output queue of four
+   * - record FIFO
+     - tpi_record_fifo
+     - clk_smp, clk_sys
+     - 16 records, Gray pointers, record port
+   * - register port
+     - tpi_apb_bridge, tpi_regs
+     - pclk, clk_smp
+     - APB3 slave, four-phase request and acknowledge, registers and memory access window
+
+The register bridge follows the request and acknowledge handshake between the two clocks of the GRLIB VHDL IP library's pci_mt (Simple PCI master and target interface), in its target state machine and AHB back-end (the hreq and hreq_ack signals with their nsync synchronizing registers). The requesting side holds address, direction and data while its request is up, and the answering side holds read data while its acknowledge is up.
+
+Pipeline
+--------
+
+Cycle numbers count clk_smp edges from the edge on which a word is captured at the port (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ingress
+   * - 0
+     - word *n* captured in the port register
+   * - 1
+     - 32 level comparisons registered, history entry *n* written (word *n* - 1 and word *n*)
+   * - 2
+     - arming chain and crossing flags registered, word *n* + 1 validity known
+   * - 3
+     - eligibility and first-crossing encoding registered
+   * - 4
+     - candidate in the port register
+
+The arming chain is the only logic that carries state from word to word. It is eight steps of a two-level AND-OR in one clock.
+
+A qualify is captured at edge *Q*. Its entry address goes to port B of the history macros on edge *Q* + 1, and the 160-bit entry is registered beside the macros on edge *Q* + 2. The window is selected and enters the queue on edge *Q* + 3. A crossing leaves the queue for a pipe whose staging path is free, when the record FIFO has a credit for it, and its coefficients are taken from the chosen bank on the same edge.
+
+The pipe corrects a window in four clocks: rotation of the coefficient words to the window's phase and the offset subtraction, the gain product, the skew product and the final sum with the bracket check. The result waits in the staging register. The bisection loop has four stages, and each of the four slots occupies one of them in every clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - A
+     - decision on the previous sum, next phase address into the two phase-table macros
+   * - T
+     - table output into the tap register (no logic before it)
+   * - P
+     - eight tap by sample products into registers
+   * - S
+     - sum of the eight products into a register
+
+A slot's step therefore takes exactly four clocks and a crossing 32. A slot that makes its eighth decision in stage A loads the staged window in the same clock and issues its first address, so no turn is lost. One pipe finishes a crossing every eight clocks, and two pipes every four, which matches the sequencer's peak rate of one qualify every four clocks.
+
+Arithmetic
+----------
+
+The widths follow from the ranges of the inputs, worked through once here. A raw sample is 0 to 1023 and is taken in quarter LSB (0 to 4092). The offset is 12-bit signed in quarter LSB, so the offset-free sample lies in -2047 to 6140 and needs 14 bits. The gain is 16-bit unsigned with 0x4000 as 1.0 (0 to 4.0), and after the shift by 14 the product lies in -8188 to 24558. The skew term is a 12-bit skew in 1/1024 sample times an 11-bit raw slope, shifted by 8 into quarter LSB, and lies in -8185 to 8184. The corrected sample therefore fits 16-bit signed with no saturation. A tap is 12-bit signed with 1024 as 1.0, each product fits 28 bits and the sum of eight fits 31 bits. The level is compared in the same scale (level times 4096).
+
+The reference model (model/tpi_model.py) computes the same values with Python integers and checks these ranges.
+
+Sizes and margins
+-----------------
+
+*History depth.* The sequencer may qualify a crossing up to 480 clocks after its word. The history is written every slot, so an entry is 480 slots old at most when the qualify arrives and is read one edge later. An entry is overwritten 512 slots after it was written, so the block accepts entries up to 500 slots old and leaves 11 slots of margin. Writing every slot, valid or not, makes the slot number the block's time base and keeps the age rule independent of gaps in the sample stream.
+
+*Record FIFO depth.* A crossing holds a credit from dispatch until its record is written into the FIFO, and a FIFO row is free again once the read pointer has crossed back. At full rate each pipe holds up to six crossings (correction, staging and four slots), twelve for two pipes. The read pointer takes about three clk_sys and three clk_smp cycles to come back, which is two more records at one per four clocks. Sixteen rows cover the fourteen with two to spare, so credits never throttle the pipes while the record port takes a record every clk_sys cycle.
+
+*Queue depth.* Dispatch hands a crossing to a pipe only when that pipe's staging path is free, which happens once every eight clocks per pipe. Qualifies that arrive exactly every four clocks can still bunch behind a pipe that has just been given one. Four places absorb that jitter at the planned rate, and a drop counter reports any overload.
+
+*Level and calibration history.* Each keeps one previous value with the slot at which the current one started. A second change within 512 clk_smp cycles waits, so that every crossing that can still be qualified finds its own value. A wait is bounded by 512 cycles even when no samples arrive.
+
+*Reset sequence.* Each reset is synchronized on assertion and on release. Two edges after the pin falls, ``stop`` freezes the memory enables and the FIFO pointer, and two edges later the domain's flops clear. The memories and the pointer therefore see no change inside their setup and hold window when a reset arrives at an arbitrary time.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with the long west edge facing the deserializer and the acquisition memory controller. It is sized for 52% utilization, counting standard cells and macros over the core. The macros add 1.130 mm2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - size (um)
+     - area (mm2)
+   * - five RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 0.753
+   * - four RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - 0.283
+   * - one RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 0.093
+
+With a first estimate of 0.60 mm2 of standard cells the core is (0.60 + 1.13) / 0.52 = 3.33 mm2, or 1,490 um wide and 2,235 um tall. The first synthesis replaces the estimate, and the outline is fixed at RTL freeze.
+
+All ten macros stand in one column flush with the east core edge, so the whole west half is free for logic and nothing bound for the west pins crosses a macro. Every macro pin lies on the macro's bottom edge, so macros are paired with their pin edges facing across a shared channel of 80 um, the upper macro in R0 and the lower in MX. Pairs stand back to back 10 um apart. North to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - upper (R0)
+     - lower (MX)
+     - height (um)
+   * - 1
+     - u_pipe_0.u_phase_0
+     - u_pipe_0.u_phase_1
+     - 317.6
+   * - 2
+     - u_hist_0
+     - u_hist_1
+     - 519.5
+   * - 3
+     - u_hist_2
+     - u_hist_3
+     - 519.5
+   * - 4
+     - u_hist_4
+     - u_cal
+     - 418.6
+   * - 5
+     - u_pipe_1.u_phase_0
+     - u_pipe_1.u_phase_1
+     - 317.6
+
+The stack is 2,133 um tall with its four gaps. The channels hold the registers that take the macros' read data and the hold delay on their inputs. The logic lies along the west half in the same order as the data flow: the APB bridge and registers under the north pins, pipe 0 beside its phase tables, ingress and history control beside the sample pins, dispatch and the calibration banks beside the history, the record FIFO beside the record pins, and pipe 1 in the south.
+
+Signals route on Metal1 to Metal5, and only Metal5 crosses the macros. TopMetal2 belongs to the chip.
+
+Pins
+----
+
+The west edge keeps the order of the previous revision, north to south, and the group is centred on the edge: rst_smp_n, clk_smp, smp_valid, smp_data[0] to [79], cand_valid, cand_tag, cand_lane, cand_slope, qual_valid, qual_tag, qual_lane, qual_slope, rec_valid, rec_ready, rec_data[0] to [63], clk_sys, rst_sys_n. scan_clk stands just north of the group, next to rst_smp_n, so that shift mode adds little insertion delay to the largest tree. The APB pins, pclk and presetn are on the north edge and the scan ports on the south edge.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. Metal5 straps run east-west over the whole core and cross the SRAMs' Metal4 supply pins (VDD! and VDDARRAY! on VDD, VSS! on VSS). TopMetal1 straps run north-south and are the block's supply pins. The chip feeds them where its TopMetal2 straps cross, at the pitch stated in the integration notes, and the static drop budget is 3% on each rail.
+
+Clock trees
+-----------
+
+Each functional clock has one tree below its mux. Within each tree the skew is at most 0.6 ns and the insertion delay at most 3.0 ns, counting every sink (flops, clock gates and macro clock pins), at every corner and in both modes. In shift mode the delay counts from the scan_clk pin. The SRAM clock pins are planned 0.2 to 0.4 ns ahead of the flops, which shortens the read path and eases hold at the macro inputs.
+
+The farthest clk_smp sink is about 2.6 mm of routing from the pin, so the tree is about 1.3 ns of wire and six buffer levels at the slow corner, well inside 3.0 ns. scan_clk enters beside clk_smp so that its mux adds little to that.
+
+The trees are not balanced against each other. A scan chain that passes from one tree to another does so through a lockup latch, and the hold repair covers the rest.
+
+Hold
+----
+
+Hold buffers must stay under 8% of the standard-cell area, reported by endpoint class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - estimate
+   * - macro pins
+     - about 570 address, data and enable pins, hold 0.85 to 1.03 ns at the slow corner and 0.34 to 0.40 ns at the fast one
+     - two delay cells each, about 2.8% of the cell area
+   * - sample port
+     - 81 inputs whose data may change 0.4 ns after the clock at the pin
+     - about 1.6%
+   * - scan chains
+     - chain segments between trees, at lockup latches
+     - small
+   * - domain crossings
+     - none, since they have no hold check
+     - none
+
+Scan
+----
+
+All flops are scan flops in eight chains balanced by length. The flops are replaced after floorplan and stitched by location after placement. No chain ends on a synchronizer's first stage. In test mode each domain's reset follows its pin, the resets that cross between domains are held inactive so that no flop clears another during shift, the SRAM enables are held off, and the clock gates pass the clock while scan_en is high.
+
+Number of pipes
+---------------
+
+The number of crossing pipes (NUM_PIPES) is 2 as planned, and 1 is allowed. It is set from the first synthesis count and recorded in the run records.
