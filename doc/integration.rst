@@ -65,7 +65,7 @@ Resets
 
 - Each reset is synchronized inside on assertion and on release, so each clock must run while its reset is low, for at least 8 cycles.
 - The trigger sequencer must share rst_smp_n and discard its outstanding candidates with it. A qualify for a candidate from before the reset is dropped and counted in QDROP_STALE, but the block cannot tell every such qualify from a new one.
-- When rst_smp_n and rst_sys_n are asserted together, they must overlap for at least 16 clk_sys cycles, so that both FIFO pointers clear.
+- When rst_smp_n and rst_sys_n are asserted together, they must overlap for at least 16 clk_sys cycles, so that both FIFO pointers clear. At power-up both must be asserted together in this way.
 - presetn resets only the APB half of the register bridge.
 
 Clocks

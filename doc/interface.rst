@@ -166,16 +166,16 @@ The sample word is captured on every clk_smp edge. A word with smp_valid low is 
        arm_rise = rise_en and ((arm_rise and not rise[k]) or s[k] < V - H)
        arm_fall = fall_en and ((arm_fall and not fall[k]) or s[k] > V + H)
 
-The comparisons are between unsigned integers, and V - H and V + H are not wrapped (V - H may be negative). A slot captured while CTRL.run is 0 counts as a gap. A gap and a reset clear both arming flags, and a gap has no crossings. A slope whose enable (CTRL.rise_en, CTRL.fall_en) is 0 does not re-arm, so it stops crossing after the first sample compared with the enable at 0. CTRL writes take effect from the next slot compared, and no slot number is kept for them, so a check avoids crossings within a few slots of a CTRL write. A crossing in lane *k* of slot *n* therefore always has s[k-1] on the other side of the level, where s[-1] is the last sample of slot *n* - 1.
+The comparisons are between unsigned integers, and V - H and V + H are not wrapped (V - H may be negative). A gap, a slot captured while CTRL.run is 0 and a reset clear both arming flags, and such a slot has no crossings. A slope whose enable (CTRL.rise_en, CTRL.fall_en) is 0 does not re-arm, so it stops crossing after the first sample compared with the enable at 0. CTRL writes take effect from the next slot compared, and no slot number is kept for them, so a check avoids crossings within a few slots of a CTRL write. A crossing in lane *k* of slot *n* therefore always has s[k-1] on the other side of the level, where s[-1] is the last sample of slot *n* - 1.
 
-A crossing's window is the eight samples from lane *k* - 4 to lane *k* + 3, which reach into slot *n* - 1 for lanes 0 to 3 and into slot *n* + 1 for lanes 5 to 7. A crossing is *eligible* when its window lies in valid words: lanes 0 to 3 need slot *n* - 1 valid, lanes 5 to 7 need slot *n* + 1 valid, and lane 4 needs only its own word. Slot -1 counts as a gap. The candidate of slot *n* is its lowest-lane eligible crossing, of either slope. It is registered at the port on edge 5 + *n* + 4, that is four edges after the word was captured, and cand_valid is high for that one cycle. No candidate is issued while CTRL.run is 0.
+A crossing's window is the eight samples from lane *k* - 4 to lane *k* + 3, which reach into slot *n* - 1 for lanes 0 to 3 and into slot *n* + 1 for lanes 5 to 7. A crossing is *eligible* when its window lies in valid words and its history entry is written: lanes 0 to 3 need smp_valid in slot *n* - 1, lane 4 needs slot *n* + 1 captured while CTRL.run is 1, and lanes 5 to 7 need both for slot *n* + 1. Slot -1 counts as a gap. The candidate of slot *n* is its lowest-lane eligible crossing, of either slope. It is registered at the port on edge 5 + *n* + 4, that is four edges after the word was captured, and cand_valid is high for that one cycle. No candidate is issued while CTRL.run is 0.
 
 Level and hysteresis
 --------------------
 
-A LEVEL write takes effect at a slot boundary. Every word of slot LEVEL_SLOT and later is compared with the new level, and so is every crossing detected in those words when it is timed. Earlier words keep the previous level, for detection and for timing. The block keeps one previous level for 512 clk_smp cycles after each change. A further LEVEL write within those 512 cycles waits with PREADY low until they have passed and then takes effect, so a LEVEL write never waits longer than 512 clk_smp cycles plus the bridge latency. A LEVEL write of the value already in force is a change like any other.
+A LEVEL write takes effect at a slot boundary. LEVEL_SLOT is the slot captured on the clk_smp edge after the one that writes the register. Every word of slot LEVEL_SLOT and later is compared with the new level, and so is every crossing detected in those words when it is timed. Earlier words keep the previous level, for detection and for timing. The block keeps one previous level for 512 clk_smp cycles after each change. A further LEVEL write within those 512 cycles waits with PREADY low until they have passed and then takes effect, so a LEVEL write never waits longer than 512 clk_smp cycles plus the bridge latency. A LEVEL write of the value already in force is a change like any other.
 
-A HYST write takes effect from the next slot and does not change the arming flags.
+A HYST write takes effect from the same slot as a LEVEL write on that edge would, and does not change the arming flags.
 
 History and qualifies
 ---------------------
@@ -186,7 +186,7 @@ Every slot's word is written into the history while CTRL.run is 1. A qualify is 
 
    a = (m - 1 - r) mod 512
 
-The qualify is *stale*, and is dropped and counted in QDROP_STALE, when *a* > 500 or when *a* >= *fill*. *fill* counts the slots written since the last reset of clk_smp or the last rise of CTRL.run and stops at 511, and it is 0 while CTRL.run is 0, so every qualify is stale while acquisition is stopped. A qualify whose crossing is at most 480 slots old therefore always finds its entry. The block does not check that a qualify matches a candidate, so any tag, lane and slope is timed as given.
+The qualify is *stale*, and is dropped and counted in QDROP_STALE, when *a* > 500 or when entry *r* is not among the slots written since the last reset of clk_smp or the last rise of CTRL.run. Those slots form one unbroken run, since the history is written in every slot while CTRL.run is 1, so a crossing detected before CTRL.run fell can still be timed afterwards. A qualify whose crossing is at most 480 slots old therefore always finds its entry. The block does not check that a qualify matches a candidate, so any tag, lane and slope is timed as given.
 
 A qualify that is not stale takes one of four places in the dispatch queue. When all four are taken it is dropped and counted in QDROP_FULL. A place that is freed on the same edge counts as taken. Qualifies may arrive on consecutive edges.
 
@@ -216,7 +216,7 @@ The calibration memory holds 64 settings of four 64-bit words, one per sub-conve
      - unused
      - stored and read back, not used
 
-A CAL_SEL write of setting *s* loads the four words into a shadow bank and then makes them active in one clock (a *commit*). Every word of slot CAL_SLOT and later is corrected with the new setting, and earlier words with the previous one. After reset both the active and the previous setting are number 0 with gain 0x4000, offset 0 and skew 0 (not read from memory).
+A CAL_SEL write of setting *s* loads the four words into a shadow bank and then makes them active in one clock (a *commit*). CAL_SLOT is the slot captured on the commit edge. Every word of slot CAL_SLOT and later is corrected with the new setting, and earlier words with the previous one. CAL_SEL reads back the active setting, so a new value shows only after its commit. After reset both the active and the previous setting are number 0 with gain 0x4000, offset 0 and skew 0 (not read from memory).
 
 - A CAL_SEL write within 512 clk_smp cycles of the last commit waits with PREADY low until those cycles have passed.
 - If the previous load has not committed yet, the write ends with PSLVERR and changes nothing. A load commits when no queued crossing still needs the setting that it replaces, which delays it only while the record port is stalled with such a crossing queued.
@@ -314,7 +314,7 @@ The registers are in the clk_smp domain behind the register bridge. paddr[1:0] i
    * - 0x014
      - STATUS
      - RO
-     - [0] cal_pending, [1] level_recent, [2] cal_recent, [5:4] pipe_busy, [8] queue_empty
+     - [0] cal_pending, [1] level_recent, [2] cal_recent, [5:4] pipe_busy, [8] queue_empty (the queue and the qualify stages in front of it)
    * - 0x018
      - LEVEL_SLOT
      - RO
@@ -354,7 +354,7 @@ The registers are in the clk_smp domain behind the register bridge. paddr[1:0] i
    * - 0x03C
      - MEM_CMD
      - WO
-     - write 1 to write the target word, 0 to read it into MEM_RDATA. Reads return 0.
+     - bit 0 of the write data: 1 writes the target word, 0 reads it into MEM_RDATA. Reads return 0 without an error.
    * - 0x040
      - MEM_RDATA_LO
      - RO
@@ -380,9 +380,9 @@ Each domain has its own active-low reset, and each is synchronized inside in bot
 
 - rst_smp_n low stops sample capture, candidates, qualify acceptance, history writes and FIFO writes within 2 clk_smp edges, and clears the domain's logic 2 edges later. Memory enables and the FIFO write pointer are frozen first, so the memories and the pointer keep their contents. After rst_smp_n is sampled high on edge 1, the logic leaves reset after edge 4 and slot 0 is captured on edge 5. A qualify captured in the first slots after a reset finds no written entry and is dropped as stale.
 - rst_smp_n alone keeps the FIFO write pointer. The crossings in flight are lost, records already in the FIFO are still delivered, and the register counters, CTRL, LEVEL, HYST and the calibration banks return to their reset values. The trigger sequencer shares rst_smp_n and must discard its outstanding candidates with it.
-- rst_sys_n low drops rec_valid within 2 clk_sys edges, and no record passes until it is released. The FIFO read pointer is not moved by the reset itself. After release the read side steps its pointer up to the write pointer that it sees on release, one record per clk_sys cycle with rec_valid low, discards those records and counts them in REC_DISCARDS. rec_valid can be high from the cycle after the last step.
-- Both pointers clear only while both resets are asserted together. The two must then overlap for at least 16 clk_sys cycles so that each side sees the other in reset.
-- presetn resets the APB half of the register bridge alone. A transfer on the bus is abandoned with the master. The held address, direction and write data are not reset, so a request that the clk_smp half is already executing completes with the values that software wrote, and a request that is still waiting (a LEVEL or CAL_SEL write) is cancelled when its request falls. After presetn the bridge starts no request until the clk_smp half reports that it is idle.
+- rst_sys_n low drops rec_valid right after the second clk_sys edge, and no record passes until it is released. The record in the output register is one of the 16 places and counts as discarded if it did not pass. The FIFO read pointer is not moved by the reset itself. After release the read side steps its pointer up to the write pointer that it sees on release, one record per clk_sys cycle with rec_valid low, discards those records and counts them in REC_DISCARDS. rec_valid can be high from the cycle after the last step.
+- Both pointers clear only while both resets are asserted together. The two must then overlap for at least 16 clk_sys cycles so that each side sees the other in reset. The pointers and their synchronizers have no reset of their own, so at power-up both resets must be asserted together in this way.
+- presetn resets the APB half of the register bridge alone. A transfer on the bus is abandoned with the master. The held address, direction and write data are not reset, so a request that the clk_smp half is already executing completes with the values that software wrote, and a request that is still waiting (a LEVEL or CAL_SEL write, or a calibration MEM_CMD behind the loader) is cancelled when its request falls. A MEM_CMD whose memory access has started completes, and its address still advances. After presetn the bridge starts no request until the clk_smp half reports that it is idle.
 - While the clk_smp half is in reset, every APB transfer, including one already waiting, ends at once with pready and pslverr high. After that reset a new request starts only when the clk_smp half is idle.
 - The SRAMs are never reset. Calibration settings and phase tables survive every reset.
 

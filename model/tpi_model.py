@@ -8,7 +8,6 @@ LANES = 8
 SUB_CONVERTERS = 4
 HISTORY_DEPTH = 512
 STALE_AGE = 500
-FILL_LIMIT = 511
 INDEX_BITS = 48
 SLOT_BITS = 45
 FRACTION_STEPS = 8
@@ -82,12 +81,13 @@ def compare_word(samples, level, hyst, rise_en, fall_en, arm_rise, arm_fall):
     return crossings, arm_rise, arm_fall
 
 
-def eligible(lane, valid_before, valid_after):
+def eligible(lane, valid_before, valid_after, written_after):
+    """valid_* are smp_valid of the neighbouring slots, written_after is CTRL.run at slot n + 1."""
     if lane < 4:
         return valid_before
     if lane > 4:
-        return valid_after
-    return True
+        return valid_after and written_after
+    return written_after
 
 
 def ingress(slots, level_changes, hyst_changes, enable_changes, run_changes=((0, 1),)):
@@ -115,8 +115,9 @@ def ingress(slots, level_changes, hyst_changes, enable_changes, run_changes=((0,
     for n, found in enumerate(crossings):
         valid_before = n > 0 and bool(slots[n - 1][0])
         valid_after = n + 1 < len(slots) and bool(slots[n + 1][0])
+        written_after = n + 1 < len(slots) and bool(value_at(run_changes, n + 1))
         for lane, slope in found:
-            if eligible(lane, valid_before, valid_after):
+            if eligible(lane, valid_before, valid_after, written_after):
                 candidates.append((n, lane, slope))
                 break
     return candidates
@@ -220,30 +221,34 @@ def entry_age(m, entry):
     return (m - 1 - entry) % HISTORY_DEPTH
 
 
-def next_fill(fill, written, restart):
-    """History fill after one edge, restart being a clk_smp reset; fill is 0 while nothing is written."""
-    if restart or not written:
-        return 0
-    return min(fill + 1, FILL_LIMIT)
+def next_written(written, slot, write, restart):
+    """Slots written since a clk_smp reset or a rise of CTRL.run, as (first, last) or None, after slot's edge."""
+    if restart:
+        return None
+    if not write:
+        return written
+    return (slot, slot) if written is None else (written[0], slot)
 
 
-def is_stale(m, tag, lane, fill):
+def is_stale(m, tag, lane, written):
     age = entry_age(m, history_entry(tag, lane))
-    return age > STALE_AGE or age >= fill
+    if age > STALE_AGE or written is None:
+        return True
+    return not written[0] <= m - 1 - age <= written[1]
 
 
 def word_slot(m, tag):
     return m - 1 - ((m - 1 - tag) % HISTORY_DEPTH)
 
 
-def time_qualify(m, tag, lane, slope, fill, slots, level_changes, cal_changes, table):
+def time_qualify(m, tag, lane, slope, written, slots, level_changes, cal_changes, table):
     """Record of a qualify captured with slot m, or None when it is stale.
 
     slots holds the (valid, samples) words by absolute slot number, cal_changes
-    (first slot, (setting, four words)) pairs, and fill the history fill seen by
-    the qualify, counting slot m - 1.
+    (first slot, (setting, four words)) pairs, and written the slots written
+    since the last restart as seen by the qualify, up to slot m - 1.
     """
-    if is_stale(m, tag, lane, fill):
+    if is_stale(m, tag, lane, written):
         return None
     n = word_slot(m, tag)
     setting, words = value_at(cal_changes, n)
@@ -431,9 +436,15 @@ def check_ingress(failures):
 
 
 def check_qualify(table, failures):
-    fills = [0]
-    for m in range(1, 700):
-        fills.append(next_fill(fills[-1], True, False))
+    def written_up_to(m, runs):
+        written = None
+        for slot in range(m):
+            rising = not runs(slot) and runs(slot + 1)
+            written = next_written(written, slot, runs(slot), rising)
+        return written
+
+    def always(slot):
+        return True
 
     # Running since reset
     for m, tag, lane, stale in (
@@ -449,19 +460,24 @@ def check_qualify(table, failures):
         (100, 0, 0, False),
         (100, 412, 0, True),
     ):
-        if is_stale(m, tag, lane, fills[m]) != stale:
+        if is_stale(m, tag, lane, written_up_to(m, always)) != stale:
             failures.append(f"qualify m={m} tag={tag} lane={lane} stale should be {stale}")
 
     # CTRL.run low for slots 280 to 289
-    fill = fills[280]
-    for n in range(280, 290):
-        fill = next_fill(fill, False, False)
-    fill = next_fill(fill, False, True)
-    for n in range(290, 300):
-        fill = next_fill(fill, True, False)
-    for tag, stale in ((285, True), (289, True), (290, False), (299, False)):
-        if is_stale(300, tag, 0, fill) != stale:
+    def restarted(slot):
+        return not 280 <= slot < 290
+
+    for tag, stale in ((285, True), (289, True), (290, False), (299, False), (270, True)):
+        if is_stale(300, tag, 0, written_up_to(300, restarted)) != stale:
             failures.append(f"qualify after a run restart, tag={tag} stale should be {stale}")
+
+    # CTRL.run low from slot 1000 on: earlier entries stay, later ones were never written
+    def stopped(slot):
+        return slot < 1000
+
+    for tag, stale in ((1005 % 512, True), (990 % 512, False), (999 % 512, False)):
+        if is_stale(1010, tag, 0, written_up_to(1010, stopped)) != stale:
+            failures.append(f"qualify after a stop, tag={tag} stale should be {stale}")
 
     if word_slot(1000, 999 % 512) != 999 or word_slot(1000, (1000 - 501) % 512) != 499:
         failures.append("word slot of a qualify is wrong")
@@ -472,7 +488,7 @@ def check_qualify(table, failures):
     levels = [(0, 512), (610, 900)]
     for cal_slot, setting, no_bracket in ((620, 0, 0), (600, 9, 1)):
         cals = [(0, (0, [RESET_WORD] * 4)), (cal_slot, (9, words))]
-        record = time_qualify(650, 600 % 512, 5, 0, fills[650], ramp, levels, cals, table)
+        record = time_qualify(650, 600 % 512, 5, 0, (0, 649), ramp, levels, cals, table)
         fields = unpack_record(record)
         expected = (setting, no_bracket, 8 * 600 + 4)
         if (fields["setting"], fields["no_bracket"], fields["index"]) != expected:
