@@ -102,7 +102,7 @@ The arming chain is the only logic that carries state from word to word. It is e
 
 A qualify is captured at edge *Q*. Its entry address goes to port B of the history macros on edge *Q* + 1, and the 160-bit entry is registered beside the macros on edge *Q* + 2. The window is selected and enters the queue on edge *Q* + 3. A crossing leaves the queue for a pipe whose staging path is free, when the record FIFO has a credit for it, and its coefficients are taken from the chosen bank on the same edge.
 
-The pipe corrects a window in four clocks: rotation of the coefficient words to the window's phase and the offset subtraction, the gain product, the skew product and the final sum with the bracket check. The result waits in the staging register. The bisection loop has four stages, and each of the four slots occupies one of them in every clock:
+The pipe needs a new window only every eight clocks, so it corrects one sample a clock with one gain and one skew multiplier, and the corrected window then waits in the staging register. The bisection loop has four stages, and each of the four slots occupies one of them in every clock. The slots' samples and state travel round a ring of four registers, one step a clock, instead of sitting in per-slot storage.
 
 .. list-table::
    :header-rows: 1
@@ -110,13 +110,13 @@ The pipe corrects a window in four clocks: rotation of the coefficient words to 
    * - stage
      - work
    * - A
-     - decision on the previous sum, next phase address into the two phase-table macros
+     - sign of the previous sum, next phase address into the two phase-table macros
    * - T
      - table output into the tap register (no logic before it)
    * - P
-     - eight tap by sample products into registers
+     - eight tap by sample products, each kept as two partial rows
    * - S
-     - sum of the eight products into a register
+     - sum of all rows with the level threshold subtracted, into a register
 
 A slot's step therefore takes exactly four clocks and a crossing 32. A slot that makes its eighth decision in stage A loads the staged window in the same clock and issues its first address, so no turn is lost. One pipe finishes a crossing every eight clocks, and two pipes every four, which matches the sequencer's peak rate of one qualify every four clocks.
 
@@ -132,7 +132,7 @@ Sizes and margins
 
 *History depth.* The sequencer may qualify a crossing up to 480 clocks after its word. The history is written every slot, so an entry is 480 slots old at most when the qualify arrives and is read one edge later. An entry is overwritten 512 slots after it was written, so the block accepts entries up to 500 slots old and leaves 11 slots of margin. Writing every slot, valid or not, makes the slot number the block's time base and keeps the age rule independent of gaps in the sample stream.
 
-*Record FIFO depth.* A crossing holds a credit from dispatch until its record is written into the FIFO, and a FIFO row is free again once the read pointer has crossed back. At full rate each pipe holds up to six crossings (correction, staging and four slots), twelve for two pipes. The read pointer takes about three clk_sys and three clk_smp cycles to come back, which is two more records at one per four clocks. Sixteen rows cover the fourteen with two to spare, so credits never throttle the pipes while the record port takes a record every clk_sys cycle.
+*Record FIFO depth.* A crossing holds a credit from dispatch until its record is written into the FIFO, and a FIFO row is free again once the read pointer has crossed back. A crossing spends about 49 clocks in a pipe, so at one crossing every four clocks about twelve are in the two pipes at once. The read pointer takes about three clk_sys and three clk_smp cycles to come back, which is two more records at one per four clocks. Sixteen rows cover the fourteen with two to spare, so credits never throttle the pipes while the record port takes a record every clk_sys cycle.
 
 *Queue depth.* Dispatch hands a crossing to a pipe only when that pipe's staging path is free, which happens once every eight clocks per pipe. Qualifies that arrive exactly every four clocks can still bunch behind a pipe that has just been given one. Four places absorb that jitter at the planned rate, and a drop counter reports any overload.
 
