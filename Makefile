@@ -1,9 +1,10 @@
 SIGNOFF ?= signoff
 CONFIG := signoff/suining_tpi.toml
 THREADS ?= 8
+MUTANT_THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all ci check bench mutants coverage early floorcheck model signoff clean
+.PHONY: all ci check bench mutants coverage early floorcheck floorcheck-bad model clean
 
 all: ci
 
@@ -14,7 +15,7 @@ check:
 bench: check
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) --only mutants -j $(MUTANT_THREADS) --out build/signoff/mutants
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(THREADS) --out build/signoff/coverage
@@ -36,11 +37,10 @@ early: place
 floorcheck: place
 	$(FLOORCHECK) $(PLACED_ODB)
 
-ci: check early floorcheck
+floorcheck-bad: floorplan
+	tests/cases/check_floorplan/run.sh
 
-# RELEASE
-signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+ci: check mutants early floorcheck floorcheck-bad
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1,0 +1,96 @@
+# DESIGN
+export DESIGN_NAME     = suining_tpi
+export DESIGN_NICKNAME = suining_tpi
+export PLATFORM        = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+
+# The file list comes from design.json unless given on the command line.
+DESIGN_JSON := $(PROJECT_ROOT)/design.json
+design_key = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('$(1)') or []))")
+ifeq ($(origin VERILOG_FILES),undefined)
+  export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(call design_key,files))
+endif
+ifneq ($(wildcard $(DESIGN_JSON)),)
+  export VERILOG_INCLUDE_DIRS = $(addprefix $(PROJECT_ROOT)/,$(call design_key,inc))
+endif
+
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+export NUM_CORES ?= 8
+
+# SRAM MACROS
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x48_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS       = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_TYP_LIBS  = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_SCRIPT            = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+# ABC's area script maps for delay, which IHP needs.
+export ABC_AREA                = 1
+export ABC_CLOCK_PERIOD_IN_PS  = 8333
+
+# FLOORPLAN
+export CORE_UTILIZATION_TARGET = 52
+export CORE_ASPECT_HEIGHT      = 1.5
+export CORE_MARGIN_X           = 10.08
+export CORE_MARGIN_Y           = 15.12
+export PRE_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/floorplan.tcl
+export MAKE_TRACKS             = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL           = $(FLOW_SCRIPTS)/fastroute.tcl
+export REMOVE_ABC_BUFFERS      = 1
+export MIN_ROUTING_LAYER       = Metal2
+export MAX_ROUTING_LAYER       = Metal5
+
+# SCAN
+export SCAN_CHAIN_COUNT   = 8
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan.tcl
+
+# PINS
+export IO_CONSTRAINTS  = $(FLOW_SCRIPTS)/pins.tcl
+# 20 Metal3 tracks west, 16 Metal2 tracks north
+export PIN_PITCH_WEST  = 8.4
+export PIN_PITCH_NORTH = 7.68
+export PIN_PITCH_SOUTH = 19.2
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_CHANNEL       = 80
+export MACRO_GAP           = 10
+export MACRO_END_MARGIN    = 20
+export MACRO_KEEPOUT_X     = 10
+export MACRO_KEEPOUT_Y     = 5
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/rows.tcl
+
+# POWER GRID
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.60
+# Timing-driven global placement stays off with scan flops on IHP.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# CLOCK TREE
+# The Liberty fanout limit of 8 binds the tree as well.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts.tcl

@@ -1,0 +1,49 @@
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_WORK   = build/flow
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/suining_tpi/base
+FLOW_CORES ?= 8
+
+# RTL from design.json, or FLOW_RTL="a.sv b.sv" on the command line
+FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	VERILOG_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))"
+
+.PHONY: synth floorplan global_place place check-floorplan flow-report FORCE
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+global_place: $(FLOW_RESULTS)/3_3_place_gp.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_STAMPS)/%.hash: FORCE
+	@test -n "$(FLOW_RTL)" || { echo "flow: no RTL, give design.json or FLOW_RTL"; exit 1; }
+	@python3 flow/stamp.py $* $@ $(FLOW_RTL)
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.hash
+	$(FLOW_MAKE) do-yosys-canonicalize do-yosys do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.hash
+	$(FLOW_MAKE) do-floorplan
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.hash
+	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CI judges the legalized and repaired placement
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+FLOORCHECK = openroad -python -exit flow/check_floorplan.py --config flow/config.mk \
+	--floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed
+
+check-floorplan: $(PLACED_ODB)
+	$(FLOORCHECK) $(PLACED_ODB)
+
+flow-report: $(FLOW_RESULTS)/3_place.odb
+	openroad -exit -threads $(FLOW_CORES) flow/report.tcl
