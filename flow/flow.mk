@@ -7,7 +7,8 @@ FLOW_CORES ?= 8
 # RTL from design.json, or FLOW_RTL="a.sv b.sv" on the command line
 FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stages of one target run in order, also under make -j.
+FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \

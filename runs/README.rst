@@ -1,0 +1,55 @@
+Runs
+====
+
+One line for each run of the flow on the real RTL. Timing at placement uses ideal clocks, the slow corner for setup and the fast one for hold, with 5% OCV and 3% setup uncertainty (constraints/flow.sdc). Overflow is from a quick global route of the placed database (five congestion iterations). No run has reached detailed routing, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS (clk_smp / clk_sys / pclk)
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - r1
+     - placement
+     - -0.393 / +0.022 / +8.10 ns
+     - -1.97 ns
+     - -0.293 ns
+     - not run
+     - not run
+     - 1.011 mm2
+     - trial_placement.rst
+   * - r2
+     - placement
+     - -0.029 / +0.042 / +8.09 ns
+     - -0.079 ns
+     - -0.293 ns
+     - 4,322
+     - not run
+     - 1.011 mm2
+     - trial_placement.rst
+   * - r3
+     - placement
+     - -0.052 / +0.016 / +7.48 ns
+     - -0.169 ns
+     - -0.291 ns
+     - 431
+     - not run
+     - 1.013 mm2
+     - trial_placement.rst
+   * - r5
+     - placement
+     - -0.070 / +0.001 / +8.49 ns
+     - -0.288 ns
+     - -0.291 ns
+     - 571
+     - not run
+     - 1.013 mm2
+     - trial_placement.rst
+
+Run r4 repeated r3 on the same inputs after a change of settings that does not reach the netlist, and gave the same figures to the picosecond. Hold is not repaired before the clock tree, so the hold figures are those of ideal clocks.
