@@ -68,11 +68,14 @@ module tpi_correct (
   // ASSEMBLY
   logic             advance;
   logic             assembly_full;
+  logic             assembly_full_next;
+  logic             crossing_load;
   logic [7:0][15:0] assembly;
   crossing_t        assembly_crossing;
 
   // STAGING
   logic        staged_load;
+  logic        staged_valid_next;
   logic [16:0] level_quarter;
   logic        below_3;
   logic        below_4;
@@ -81,12 +84,25 @@ module tpi_correct (
 
   // FLOW CONTROL
   // The sample stages move together and stop while a whole window waits for the staging register. The stop
-  // leaves out a take in the same clock, so that the wide enables and in_ready depend on registers alone.
-  assign advance      = !(assembly_full && staged_valid);
-  assign staged_load  = assembly_full && !staged_valid;
-  assign capture_last = capture_position == 3'd7;
-  assign in_ready     = !capture_valid || (capture_last && advance);
-  assign capture_load = in_valid && in_ready;
+  // leaves out a take in the same clock. advance and the load of the crossing fields are registered from the
+  // next state of the stages, so that staged_valid and the take stay off the wide enables.
+  assign staged_load        = assembly_full && !staged_valid;
+  assign staged_valid_next  = staged_load || (staged_valid && !staged_take);
+  assign assembly_full_next = advance ? term_valid && term_position == 3'd7 : assembly_full;
+  assign capture_last       = capture_position == 3'd7;
+  assign in_ready           = !capture_valid || (capture_last && advance);
+  assign capture_load       = in_valid && in_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance       <= 1'b1;
+      crossing_load <= 1'b0;
+    end else begin
+      advance       <= !(assembly_full_next && staged_valid_next);
+      crossing_load <= !(assembly_full_next && staged_valid_next) &&
+                       (advance ? scale_valid && scale_position == 3'd0 : term_valid && term_position == 3'd0);
+    end
+  end
 
   assign busy = capture_valid || offset_valid || scale_valid || term_valid || assembly_full || staged_valid;
 
@@ -183,8 +199,8 @@ module tpi_correct (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       assembly_full <= 1'b0;
-    end else if (advance) begin
-      assembly_full <= term_valid && term_position == 3'd7;
+    end else begin
+      assembly_full <= assembly_full_next;
     end
   end
 
@@ -200,7 +216,7 @@ module tpi_correct (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       assembly_crossing <= '0;
-    end else if (advance && term_valid && term_position == 3'd0) begin
+    end else if (crossing_load) begin
       assembly_crossing <= capture_crossing;
     end
   end
@@ -215,7 +231,7 @@ module tpi_correct (
     if (!rst_n) begin
       staged_valid <= 1'b0;
     end else begin
-      staged_valid <= staged_load || (staged_valid && !staged_take);
+      staged_valid <= staged_valid_next;
     end
   end
 

@@ -67,24 +67,50 @@ module tpi_dispatch (
     end
   end
 
+  // SLOT HIGH PART
+  // slot[44:9] less one and less two, stepped with the counter, so that the
+  // crossing slot and its sample index need no wide subtraction. The reset
+  // values follow the counter, which leaves reset at all ones.
+  logic [35:0] slot_high_minus_one;
+  logic [35:0] slot_high_minus_two;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_high_minus_one <= 36'hF_FFFF_FFFE;
+      slot_high_minus_two <= 36'hF_FFFF_FFFD;
+    end else if (slot[8:0] == 9'h1FF) begin
+      slot_high_minus_one <= slot[44:9];
+      slot_high_minus_two <= slot_high_minus_one;
+    end
+  end
+
   // ENTRY READ AND AGE
   // The slot counter holds m here, the slot captured with the qualify.
   logic [8:0]  entry;
   logic [8:0]  entry_age;
   logic        slot_borrow;
-  logic [44:0] crossing_slot;
+  logic        index_borrow;
+  logic [35:0] crossing_high;
+  logic [35:0] index_high;
+  logic [10:0] crossing_slot;
+  logic [47:0] crossing_index;
 
-  assign entry         = port_tag + {8'd0, port_lane[2]};
-  assign entry_age     = slot[8:0] - 9'd1 - entry;
-  assign slot_borrow   = port_tag >= slot[8:0];
-  assign crossing_slot = {slot[44:9] - {35'd0, slot_borrow}, port_tag};
+  assign entry          = port_tag + {8'd0, port_lane[2]};
+  assign entry_age      = slot[8:0] - 9'd1 - entry;
+  assign slot_borrow    = port_tag >= slot[8:0];
+  assign index_borrow   = {port_tag, port_lane} == 12'd0;
+  assign crossing_high  = slot_borrow ? slot_high_minus_one : slot[44:9];
+  assign index_high     = index_borrow ? (slot_borrow ? slot_high_minus_two : slot_high_minus_one) : crossing_high;
+  assign crossing_slot  = {crossing_high[1:0], port_tag};
+  assign crossing_index = {index_high, {port_tag, port_lane} - 12'd1};
 
   assign history_read      = port_valid;
   assign history_read_addr = entry;
 
   logic        age_valid;
   logic [8:0]  age;
-  logic [44:0] age_slot;
+  logic [10:0] age_slot;         // crossing slot, low bits
+  logic [47:0] age_index;        // sample index of window sample 3
   logic [2:0]  age_lane;
   logic        age_slope;
   logic        age_none;
@@ -96,6 +122,7 @@ module tpi_dispatch (
       age_valid  <= 1'b0;
       age        <= '0;
       age_slot   <= '0;
+      age_index  <= '0;
       age_lane   <= '0;
       age_slope  <= 1'b0;
       age_none   <= 1'b1;
@@ -105,6 +132,7 @@ module tpi_dispatch (
       age_valid  <= port_valid && !stop;
       age        <= entry_age;
       age_slot   <= crossing_slot;
+      age_index  <= crossing_index;
       age_lane   <= port_lane;
       age_slope  <= port_slope;
       age_none   <= written_none;
@@ -125,13 +153,14 @@ module tpi_dispatch (
 
   // Both changes are at most 512 slots old while they are recent and ages
   // stop at 500, so an 11-bit difference orders the slots.
-  assign level_distance = age_slot[10:0] - level_slot[10:0];
-  assign cal_distance   = age_slot[10:0] - cal_slot;
+  assign level_distance = age_slot - level_slot[10:0];
+  assign cal_distance   = age_slot - cal_slot;
   assign before_level   = level_recent && level_distance[10];
   assign before_cal     = cal_recent && cal_distance[10];
 
   logic        chosen_valid;
   logic [2:0]  chosen_lane;
+  logic [7:0]  chosen_pick;      // chosen_lane one-hot
   logic        chosen_slope;
   logic [9:0]  chosen_level;
   logic [47:0] chosen_index;
@@ -141,6 +170,7 @@ module tpi_dispatch (
     if (!rst_n) begin
       chosen_valid <= 1'b0;
       chosen_lane  <= '0;
+      chosen_pick  <= 8'd1;
       chosen_slope <= 1'b0;
       chosen_level <= '0;
       chosen_index <= '0;
@@ -149,20 +179,27 @@ module tpi_dispatch (
     end else begin
       chosen_valid <= age_valid && !stale && !stop;
       chosen_lane  <= age_lane;
+      chosen_pick  <= 8'd1 << age_lane;
       chosen_slope <= age_slope;
       chosen_level <= before_level ? previous_level : level;
-      chosen_index <= {age_slot, age_lane} - 48'd1;
+      chosen_index <= age_index;
       chosen_bank  <= before_cal ? !current_bank : current_bank;
       drop_stale   <= age_valid && stale && !stop;
     end
   end
 
   // WINDOW SELECT
-  logic [3:0]  window_base;
+  // An AND-OR over the one-hot lane, so that no select bit reaches the whole
+  // 160-bit word through a mux tree. Lanes 4 to 7 read the next entry, whose
+  // window starts at sample lane - 4.
   logic [79:0] window;
 
-  assign window_base = {1'b0, chosen_lane + 3'd4};
-  assign window      = history_read_data[10*window_base +: 80];
+  always_comb begin
+    window = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      window = window | (history_read_data[10*((lane+4)%8) +: 80] & {80{chosen_pick[lane]}});
+    end
+  end
 
   // QUEUE
   logic [79:0] place_window [QUEUE_DEPTH];

@@ -26,15 +26,21 @@ module tpi_ingress (
   logic [79:0] prior_word;
   logic        prior_valid;
 
+  logic slot_carry;   // the low 16 bits wrap on the next edge
+
   // The counter leaves reset at all ones so that the first word captured
-  // after reset is slot 0.
+  // after reset is slot 0. The high part steps on a carry registered a clock
+  // ahead, which keeps the 45-bit carry chain out of one clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot        <= '1;
+      slot_carry  <= 1'b1;
       word_valid  <= 1'b0;
       prior_valid <= 1'b0;
     end else begin
-      slot        <= slot + 45'd1;
+      slot[15:0]  <= slot[15:0] + 16'd1;
+      slot[44:16] <= slot[44:16] + 29'(slot_carry);
+      slot_carry  <= slot[15:0] == 16'hFFFE;
       word_valid  <= smp_valid && !stop;
       prior_valid <= word_valid;
     end

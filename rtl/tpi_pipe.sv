@@ -56,6 +56,7 @@ module tpi_pipe #(
   logic [7:0]  table_port_addr;
 
   // OUTPUT QUEUE
+  logic             running;     // a crossing is held
   logic             bisect_busy;
   logic             record_valid;
   logic [63:0]      record;
@@ -75,7 +76,7 @@ module tpi_pipe #(
   logic [47:0] access_wdata;
 
   // CLOCK GATE
-  assign gate_enable = enable || busy || mem_req || access_issue || access_fetch || mem_done;
+  assign gate_enable = enable || running || busy || mem_req || access_issue || access_fetch || mem_done;
 
   tpi_clock_gate u_clock_gate (
     .clk     (clk),
@@ -161,8 +162,8 @@ module tpi_pipe #(
   );
 
   // MEMORY ACCESS
-  // The request is registered and drives the table for one clock. A read word returns through the tap register,
-  // so mem_done follows mem_req by three clocks.
+  // The request is registered and drives the table for one clock. A read word returns through the read data
+  // register, so mem_done follows mem_req by three clocks.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       access_issue <= 1'b0;
@@ -189,7 +190,15 @@ module tpi_pipe #(
     end
   end
 
-  assign mem_rdata = access_table ? taps[95:48] : taps[47:0];
+  // The word is taken from the table beside the tap register, so that the answer to the register window leaves
+  // from flops and keeps its latency.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_rdata <= '0;
+    end else if (access_fetch) begin
+      mem_rdata <= access_table ? table_data[95:48] : table_data[47:0];
+    end
+  end
 
   // OUTPUT QUEUE
   assign record_ready = !queue_count[2];
@@ -218,6 +227,17 @@ module tpi_pipe #(
   assign out_valid  = queue_count != 3'd0;
   assign out_record = queue[queue_read];
 
-  assign busy = correct_busy || bisect_busy || out_valid;
+  // BUSY
+  // Registered, since the register window reads it across the block. A pipe turns busy only while enabled, so
+  // the clock of lag never lets a table access meet a running pipe.
+  assign running = correct_busy || bisect_busy || out_valid;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= running;
+    end
+  end
 
 endmodule

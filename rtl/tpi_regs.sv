@@ -91,6 +91,7 @@ module tpi_regs #(
   logic       target_present;
   logic       target_running;
   logic       target_bad;
+  logic       target_refused;
 
   assign target_cal         = mem_target == 3'd0;
   assign target_table       = mem_target - 3'd1;
@@ -99,6 +100,17 @@ module tpi_regs #(
   assign target_present     = !target_second_pipe || (NUM_PIPES > 1);
   assign target_running     = target_second_pipe ? (pipe_enable[1] || pipe_busy[1]) : (pipe_enable[0] || pipe_busy[0]);
   assign target_bad         = !target_cal && (!target_pipe || !target_present || target_running);
+
+  // The refusal is decoded a clock ahead, so that the busy flags from the pipes at the ends of the block stay
+  // off the access decode. The bridge leaves at least two clocks between accesses, and a pipe turns busy only
+  // while enabled, so the flags are settled when a MEM_CMD arrives.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_refused <= 1'b0;
+    end else begin
+      target_refused <= target_bad;
+    end
+  end
 
   // ACCESS DECODE
   logic write_strobe;
@@ -131,7 +143,7 @@ module tpi_regs #(
     end else if (access_write && access_addr == ADDR_MEM_CMD) begin
       if (mem_owned) begin
         access_done  = !mem_busy;
-      end else if (target_bad) begin
+      end else if (target_refused) begin
         access_error = 1'b1;
       end else begin
         access_done  = 1'b0;
