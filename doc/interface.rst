@@ -273,7 +273,7 @@ h[p][j] is tap *j* of phase *p*, a 12-bit signed value with 1024 as 1.0. Each pi
 Record port
 -----------
 
-rec_valid and rec_data follow the usual valid and ready rule. A record passes on a rising edge of clk_sys at which rec_valid and rec_ready are both high, rec_data does not change while rec_valid is high and rec_ready low, and rec_valid does not fall until the record has passed. The record FIFO holds 16 records. A crossing is sent to a pipe only when the FIFO has room for its record, so no record is ever lost to a full FIFO. While rec_ready is low the FIFO fills, the dispatch queue fills behind it, and further qualifies are dropped and counted.
+rec_valid and rec_data follow the usual valid and ready rule, and the port runs at full rate: while records wait in the FIFO and rec_ready is high, rec_valid stays high and a record passes on every clk_sys edge. A record passes on a rising edge of clk_sys at which rec_valid and rec_ready are both high, rec_data does not change while rec_valid is high and rec_ready low, and rec_valid does not fall until the record has passed. The record FIFO holds 16 records. A crossing is sent to a pipe only when the FIFO has room for its record, so no record is ever lost to a full FIFO. While rec_ready is low the FIFO fills, the dispatch queue fills behind it, and further qualifies are dropped and counted.
 
 Records of one pipe leave in the order in which its crossings were qualified. Records of different pipes may leave in either order, so a checker matches records by content.
 

@@ -229,6 +229,8 @@ module suining_tpi_tb;
   bit            run_seen = 0;
   longint        written_low = 0;   // history entries below are stale since CTRL.run rose
   longint        written_high = 0;  // entries from here on are written
+  longint        unwritten_low = 0;   // entries below were written before CTRL.run fell
+  longint        unwritten_high = 0;  // entries from here on are not written
   bit            qual_block = 1;
   mode_change_t  mode_now;
   int            level_now = 512;
@@ -290,6 +292,8 @@ module suining_tpi_tb;
     int          record;
     realtime     at;
     int          episode;
+    longint      entry;
+    bit          unsure;  // entry written or not depends on the exact slot of a CTRL.run fall
   } qualify_t;
 
   typedef struct {
@@ -461,21 +465,25 @@ module suining_tpi_tb;
     q.record = -1;
     q.at = $realtime;
     q.episode = discard_episode;
+    q.unsure = 0;
     entry_tag = lane < 4 ? tag : (tag + 1) % 512;
     age = modulo(m - 1 - entry_tag, 512);
     entry = m - 1 - age;
+    q.entry = entry;
     if (age > 500 || !run_seen) begin
       q.stale = 1;
-    end else if (!run_on) begin
-      q.stale = 1;
-      fail($sformatf("bench: qualify at slot %0d while CTRL.run is 0 after a run, outcome unstated", m));
     end else if (entry < written_low) begin
       q.stale = 1;
-    end else if (entry >= written_high) begin
-      q.stale = 0;
-    end else begin
+    end else if (entry < written_high) begin
       q.stale = 1;
       fail($sformatf("bench: qualify at slot %0d needs entry %0d written while CTRL.run rose", m, entry));
+    end else if (run_on || entry < unwritten_low) begin
+      q.stale = 0;
+    end else if (entry >= unwritten_high) begin
+      q.stale = 1;
+    end else begin
+      q.stale = 0;
+      q.unsure = 1;
     end
     if (!q.stale) begin
       for (int j = 0; j < 8; j++) begin
@@ -574,6 +582,41 @@ module suining_tpi_tb;
     qualifies[index].resolved = 1;
   endfunction
 
+  // Qualifies of entries around a CTRL.run fall are timed or stale by the slot in which run fell, which the bench
+  // learns from the records. Every qualify of one entry must agree, and the written entries must end at one slot.
+  function automatic void resolve_unsure(input string where);
+    bit     verdicts [longint][$];
+    longint last_timed;
+    longint first_stale;
+    last_timed = -1;
+    first_stale = -1;
+    foreach (qualifies[i]) begin
+      bit found;
+      if (!qualifies[i].unsure)
+        continue;
+      resolve_qualify(i);
+      found = 0;
+      foreach (records[r])
+        if (records[r].qualify == -1 && records[r].data == qualifies[i].expected)
+          found = 1;
+      qualifies[i].unsure = 0;
+      qualifies[i].stale = !found;
+      verdicts[qualifies[i].entry].push_back(found);
+    end
+    foreach (verdicts[entry]) begin
+      foreach (verdicts[entry][v])
+        if (verdicts[entry][v] != verdicts[entry][0])
+          fail($sformatf("%s: entry %0d timed for one qualify and stale for another", where, entry));
+      if (verdicts[entry][0] && entry > last_timed)
+        last_timed = entry;
+      if (!verdicts[entry][0] && (first_stale < 0 || entry < first_stale))
+        first_stale = entry;
+    end
+    if (first_stale >= 0 && last_timed > first_stale)
+      fail($sformatf("%s: entry %0d timed although entry %0d before it was stale", where, last_timed, first_stale));
+    note($sformatf("%s: entries written up to %0d, CTRL write from slot %0d to %0d", where, last_timed, unwritten_low, unwritten_high - 2));
+  endfunction
+
   function automatic void resolve_epoch();
     foreach (qualifies[i])
       if (qualifies[i].epoch == epoch && !qualifies[i].stale && !qualifies[i].resolved)
@@ -600,6 +643,8 @@ module suining_tpi_tb;
     run_seen = 0;
     written_low = 0;
     written_high = 0;
+    unwritten_low = 0;
+    unwritten_high = 0;
     qual_block = 1;
     cand_next = 0;
     arming = '{0, 0};
@@ -1150,6 +1195,10 @@ module suining_tpi_tb;
       written_high = end_slot + 2;
       run_seen = 1;
     end
+    if (!run && run_on) begin
+      unwritten_low = start_slot;
+      unwritten_high = end_slot + 2;
+    end
     run_on = run;
     qual_block = !run;
   endtask
@@ -1209,6 +1258,8 @@ module suining_tpi_tb;
       fail($sformatf("LEVEL write of %0d: done %0d PSLVERR %0d", value, result.done, result.error));
   endtask
 
+  localparam int CAL_LATENCY = 24;  // clk_smp cycles from the end of the wait to the commit
+
   logic [3:0][63:0] cal_loading;
   int               cal_loading_setting = 0;
   longint           cal_issue_slot = 0;
@@ -1226,7 +1277,7 @@ module suining_tpi_tb;
       cal_loading_setting = setting;
       if (cal_issue_slot < last_cal_commit + 500) begin
         count_cal_waits++;
-        if (current_slot() < last_cal_commit + 505)
+        if (current_slot() < last_cal_commit + 512)
           fail("a CAL_SEL write within 512 cycles of a commit did not wait");
       end
     end
@@ -1248,8 +1299,10 @@ module suining_tpi_tb;
     slot = unwrap16(data[15:0], current_slot());
     if (slot < cal_issue_slot - 16 || slot > current_slot() + 16)
       fail($sformatf("CAL_SLOT %0d outside the load, issued at slot %0d and read at slot %0d", slot, cal_issue_slot, current_slot()));
-    if (slot - last_cal_commit < 510)
+    if (slot - last_cal_commit < 512)
       fail($sformatf("calibration commit at slot %0d only %0d slots after the last", slot, slot - last_cal_commit));
+    if (cal_issue_slot < last_cal_commit + 512 && slot > last_cal_commit + 512 + CAL_LATENCY)
+      fail($sformatf("calibration commit at slot %0d, %0d slots after the last, for a write that waited", slot, slot - last_cal_commit));
     reg_expect_body(REG_CAL_SEL, 32'h3F, 32'(cal_loading_setting), "CAL_SEL after its commit");
     cal_changes.push_back('{slot, cal_loading_setting, cal_loading});
     last_cal_commit = slot;
@@ -1322,26 +1375,60 @@ module suining_tpi_tb;
       fail($sformatf("records leave in an order that %0d pipes cannot give (qualify %0d)", order_pipes, index));
   endfunction
 
+  // Qualifies of one crossing give equal records, and some of them may be dropped or discarded. A record goes to the
+  // oldest unmatched qualify of its value that the order of the pipes allows, and while fewer records than qualifies
+  // are left, to one whose record must arrive.
+  function automatic int order_pick(input int candidates [$], input int left);
+    int fitting [$];
+    foreach (candidates[k]) begin
+      bit fits;
+      fits = order_chains.size() < order_pipes;
+      foreach (order_chains[c])
+        if (order_chains[c] < candidates[k])
+          fits = 1;
+      if (fits)
+        fitting.push_back(k);
+    end
+    if (fitting.size() == 0)
+      return 0;
+    if (left < candidates.size())
+      foreach (fitting[f])
+        if (qualifies[candidates[fitting[f]]].fate == FATE_DELIVER)
+          return fitting[f];
+    return fitting[0];
+  endfunction
+
   function automatic bit fate_forbids(input int fate);
     return fate == FATE_LOST || fate == FATE_DROPPED || fate == FATE_DISCARDED;
   endfunction
 
   function automatic void match_records(input string where);
     int by_value [logic [63:0]][$];
+    int left_by_value [logic [63:0]];
     if (level_busy || cal_busy)
       fail("bench: records matched while a slot register is unread");
+    foreach (qualifies[i])
+      if (qualifies[i].unsure)
+        fail($sformatf("bench: records matched before the qualify of entry %0d was sorted", qualifies[i].entry));
     foreach (qualifies[i])
       if (!qualifies[i].stale && !qualifies[i].resolved && qualifies[i].epoch == epoch)
         resolve_qualify(i);
     foreach (qualifies[i])
       if (!qualifies[i].stale && qualifies[i].record < 0)
         by_value[qualifies[i].expected].push_back(i);
+    foreach (records[r])
+      if (records[r].qualify == -1)
+        left_by_value[records[r].data]++;
     foreach (records[r]) begin
       if (records[r].qualify != -1)
         continue;
       if (by_value.exists(records[r].data) && by_value[records[r].data].size() > 0) begin
         int i;
-        i = by_value[records[r].data].pop_front();
+        int k;
+        k = order_pick(by_value[records[r].data], left_by_value[records[r].data]);
+        left_by_value[records[r].data]--;
+        i = by_value[records[r].data][k];
+        by_value[records[r].data].delete(k);
         records[r].qualify = i;
         qualifies[i].record = r;
         order_place(i);
@@ -1962,6 +2049,18 @@ module suining_tpi_tb;
     trigger_start(4, PICK_LATEST);
     wait_smp(800);
     checkpoint("after rst_smp_n with the FIFO full");
+
+    // Resets at several phases of the pipes' work
+    for (int i = 0; i < 5; i++) begin
+      traffic_on(3);
+      trigger_start(3, PICK_LATEST);
+      wait_smp(150 + 7 * i);
+      smp_reset(8 + i);
+    end
+    traffic_on(3);
+    trigger_start(4, PICK_LATEST);
+    wait_smp(400);
+    checkpoint("after resets in saturated traffic");
   endtask
 
   // CLK_SYS RESET
@@ -2016,6 +2115,109 @@ module suining_tpi_tb;
     wait_smp(450);
     checkpoint("second rst_sys_n");
     check_discards("second rst_sys_n", 0);
+  endtask
+
+  // TEST MODE
+  bit      scan_watch = 0;
+  realtime scan_rise_at = 0.0;
+
+  always @(posedge scan_clk)
+    scan_rise_at = $realtime;
+
+  // A change on the rising edge itself may be seen before the edge time is taken, a whole period after the last one.
+  always @(pready or pslverr or prdata)
+    if (scan_watch && $realtime - scan_rise_at > 10.0 && $realtime - scan_rise_at < 39.9)
+      fail($sformatf("APB response changed %0.1f ns after a rising edge of scan_clk in test mode", $realtime - scan_rise_at));
+
+  // The master drives 5 ns after a rising edge of scan_clk and samples 5 ns before one.
+  task automatic scan_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, output apb_result_t result);
+    result = '{0, 0, 0, 32'd0, 0, 0.0, 0.0};
+    @(posedge scan_clk);
+    #5.0;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    result.start = $realtime;
+    @(posedge scan_clk);
+    #5.0;
+    penable = 1'b1;
+    forever begin
+      @(negedge scan_clk);
+      #15.0;
+      result.waits++;
+      if (pready === 1'b1) begin
+        result.done = 1;
+        result.error = pslverr === 1'b1;
+        result.data = prdata;
+        break;
+      end
+      if (result.waits >= 200) begin
+        fail($sformatf("APB transfer to %03x in test mode still waiting after 200 cycles", address));
+        break;
+      end
+    end
+    @(posedge scan_clk);
+    #5.0;
+    psel = 1'b0;
+    penable = 1'b0;
+    if (result.done && result.waits < 2)
+      fail($sformatf("APB transfer to %03x in test mode ended after %0d access cycle", address, result.waits));
+  endtask
+
+  task automatic scan_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string name);
+    apb_result_t result;
+    scan_transfer(0, address, 32'd0, result);
+    if (!result.done || result.error || (result.data & mask) !== (value & mask))
+      fail($sformatf("%s in test mode: done %0d PSLVERR %0d data %08x, expected %08x", name, result.done, result.error,
+                     result.data, value & mask));
+  endtask
+
+  task automatic scan_write(input logic [11:0] address, input logic [31:0] data);
+    apb_result_t result;
+    scan_transfer(1, address, data, result);
+    if (!result.done || result.error)
+      fail($sformatf("write of %08x to %03x in test mode: done %0d PSLVERR %0d", data, address, result.done, result.error));
+  endtask
+
+  // All three resets are asserted together around each change of test_mode, so that no domain sees its clock switch.
+  task automatic scan_reset_all(input bit mode);
+    apb_active = 1;
+    @(negedge pclk);
+    presetn = 1'b0;
+    smp_reset_request = 400;
+    sys_reset_request = 300;
+    wait (!rst_smp_n && !rst_sys_n);
+    wait_sys(24);
+    test_mode = mode;
+    wait (rst_smp_n && rst_sys_n);
+    wait_pclk(2);
+    @(negedge pclk);
+    presetn = 1'b1;
+    if (!mode)
+      apb_active = 0;
+    wait_pclk(12);
+  endtask
+
+  task automatic scan_session();
+    apb_result_t result;
+    trigger_stop();
+    scan_reset_all(1);
+    scan_watch = 1;
+    scan_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    scan_write(REG_HYST, 32'h155);
+    scan_expect(REG_HYST, 32'h3FF, 32'h155, "HYST");
+    scan_write(REG_LEVEL, 32'd600);
+    scan_expect(REG_LEVEL, 32'h3FF, 32'd600, "LEVEL");
+    scan_transfer(0, 12'h048, 32'd0, result);
+    if (!result.done || !result.error)
+      fail($sformatf("read of an unmapped address in test mode: done %0d PSLVERR %0d", result.done, result.error));
+    scan_watch = 0;
+    note("register access in test mode checked");
+    scan_reset_all(0);
+    reg_expect(REG_HYST, 32'h3FF, 32'd8, "HYST after leaving test mode");
+    reg_expect(REG_LEVEL, 32'h3FF, 32'd512, "LEVEL after leaving test mode");
   endtask
 
   // APB RESET
@@ -2122,6 +2324,7 @@ module suining_tpi_tb;
     trigger_start(4, PICK_LATEST);
     wait_smp(800);
     checkpoint("after rst_smp_n with transfers");
+    scan_session();
   endtask
 
   // LEVEL
@@ -2301,6 +2504,23 @@ module suining_tpi_tb;
   endtask
 
   // STALL
+  task automatic check_full_rate_drain();
+    int first;
+    first = records.size();
+    @(negedge clk_sys);
+    ready_mode = READY_ON;
+    for (int i = 0; i < 100 && records.size() < first + 16; i++)
+      wait_sys(1);
+    if (records.size() < first + 16) begin
+      fail($sformatf("only %0d of 16 waiting records passed after rec_ready rose", records.size() - first));
+      return;
+    end
+    for (int r = first + 1; r < first + 16; r++)
+      if (records[r].at - records[r - 1].at > 10.5)
+        fail($sformatf("record %0d of a full FIFO passed %0.1f ns after the one before with rec_ready high",
+                       r - first, records[r].at - records[r - 1].at));
+  endtask
+
   task automatic test_stall();
     int settings [$];
     settings = {6};
@@ -2313,7 +2533,7 @@ module suining_tpi_tb;
     wait_smp(400);
     checkpoint("before the stall");
     fill_and_hold(30, FATE_DELIVER, FATE_DELIVER);
-    ready_mode = READY_ON;
+    check_full_rate_drain();
     checkpoint("after the stall");
 
     // Repeated long stalls
@@ -2339,6 +2559,10 @@ module suining_tpi_tb;
     entry = at_edge - 5 - 1 - age;
     tag = modulo(lane < 4 ? entry : entry - 1, 512);
     directed.push_back('{at_edge, tag, lane, slope});
+  endtask
+
+  task automatic qualify_entry(input longint at_edge, input longint entry, input int lane, input bit slope);
+    directed.push_back('{at_edge, modulo(lane < 4 ? entry : entry - 1, 512), lane, slope});
   endtask
 
   task automatic test_age();
@@ -2396,6 +2620,30 @@ module suining_tpi_tb;
     trigger_start(5, PICK_RANDOM);
     wait_smp(600);
     checkpoint("CTRL.run toggled");
+
+    // Entries around a fall of CTRL.run
+    sine_traffic(700.0, 0.0, 20.0, 3);
+    wait_smp(30);
+    // Valid words above the level and hysteresis have no crossings, so the slot in which run falls changes no candidate.
+    quiet_ready = 1;
+    ctrl_write(0, 1, 1, 2'b11);
+    quiet_ready = 0;
+    at_edge = smp_edge + 6;
+    for (longint entry = unwritten_low - 6; entry < unwritten_high + 4; entry++) begin
+      qualify_entry(at_edge, entry, modulo(entry, 4), entry[0]);
+      qualify_entry(at_edge + 1, entry, 4 + modulo(entry, 4), entry[0]);
+      at_edge += 8;
+    end
+    at_edge += 60;
+    for (int i = 0; i < 8; i++) begin
+      qualify_entry(at_edge + 8 * i, unwritten_high + 10 * i, i, i % 2);
+      qualify_entry(at_edge + 8 * i + 4, unwritten_low - 1 - 10 * i, i, i % 2);
+    end
+    wait (directed.size() == 0);
+    wait_smp(60);
+    drain("CTRL.run fallen");
+    resolve_unsure("CTRL.run fallen");
+    checkpoint("CTRL.run fallen");
   endtask
 
   // GAPS
