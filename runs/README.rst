@@ -51,5 +51,14 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - not run
      - 1.013 mm2
      - trial_placement.rst
+   * - r6
+     - placement
+     - -0.004 / -0.003 / +8.10 ns
+     - -0.019 ns
+     - -0.296 ns
+     - not run
+     - not run
+     - 1.023 mm2
+     - trial_placement.rst
 
 Run r4 repeated r3 on the same inputs after a change of settings that does not reach the netlist, and gave the same figures to the picosecond. Hold is not repaired before the clock tree, so the hold figures are those of ideal clocks.

@@ -80,6 +80,46 @@ The domain reset from the synchronizer's last stage meets recovery by +0.406 ns 
 
 check_floorplan passed every item on r5, and `signoff --early` passed lock, sdc, constrained and exceptions. Its one note is that the false paths on the scan ports match no path until the chains are stitched.
 
+r6: the four paths shortened in the RTL
+---------------------------------------
+
+Commit 6905373 took the four path groups of r5 out of single clocks: the pipe's table read word and busy flag come from registers at the pipe boundary, a MEM_CMD refusal is decided a clock ahead, the window mux takes a registered one-hot lane select, the slot and sample index of a qualify come from copies of the slot's high bits instead of 36- and 48-bit subtractions, the slot counter's high part steps on a registered carry, and the correction's wide load enables are registers. Ports, registers and record timing are unchanged, and the bench passes. Run r6 is commit 6905373 with the flow of commit d02de4d.
+
+.. code-block:: text
+
+   clk_smp       setup slow    -0.004 ns
+   clk_smp       hold  fast    -0.296 ns
+   clk_sys       setup slow    -0.003 ns
+   pclk          setup slow     8.104 ns
+   asynchronous  setup slow     0.327 ns
+   path delay    setup slow     0.098 ns
+   setup WNS -0.004 ns, TNS -0.019 ns at slow
+   SIZE 58605 cells, 1022962 um2; without buffers 52294 cells, 968084 um2
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r5
+     - r6
+   * - clk_smp WNS
+     - -0.070 ns
+     - -0.004 ns
+   * - clk_sys WNS
+     - +0.001 ns
+     - -0.003 ns
+   * - TNS
+     - -0.288 ns
+     - -0.019 ns
+   * - cells without buffers
+     - 53,037
+     - 52,294
+   * - core (um)
+     - 1635.84 x 2453.22
+     - 1640.16 x 2460.78
+
+The floorplan check passed every item on r6 (51.97% at floorplan, 53.34% placed), and CI's early sign-off passed on the placement of commit d02de4d. The worst remaining paths are the domain reset's buffer tree (recovery +0.327 ns) and a few register-file and record-port endpoints within 5 ps of the clock.
+
 Not run or not met
 ------------------
 
