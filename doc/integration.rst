@@ -76,7 +76,7 @@ clk_smp comes from the deserializer (the converter clock divided by 8), clk_sys 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, VDD and VSS, running north to south. TopMetal2 belongs to the chip, which feeds the block where its TopMetal2 straps cross the block's TopMetal1 straps of the same net. The IR-drop figures of the block assume the chip's TopMetal2 straps run east to west at the pitch given in the power section of signoff/suining_tpi.toml, and the block's static drop budget is 3% on each rail, the chip's grid above that being the chip's own share.
+The block's supply pins are its TopMetal1 straps, VDD and VSS, 4 um wide and running north to south, one strap of each net every 100 um. TopMetal2 belongs to the chip, which feeds the block where its TopMetal2 straps cross the block's TopMetal1 straps of the same net. The block's IR-drop analysis assumes that the chip's TopMetal2 straps run east to west with one strap of each net every 200 um, so that each TopMetal1 strap is fed every 200 um along its length. The block's static drop budget is 3% on each rail, and the drop in the chip's grid above the crossings is the chip's own share.
 
 Test
 ----
