@@ -88,9 +88,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
+# SCAN STITCHING
+export SCAN_STITCH_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+
 # CLOCK TREE
 # The Liberty fanout limit of 8 binds the tree as well.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 300
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts.tcl
+export SRAM_CLOCK             = clk_smp
+export SRAM_CLOCK_PINS        = A_CLK B_CLK
+export SRAM_CLOCK_BUFFER      = sg13g2_buf_4
+export SRAM_CLOCK_LEAD        = 0.3
+# Port delays count from a reference pin behind the clock muxes, whose select
+# is free here, and report_checks from such a port does not end. The stage
+# reports are skipped.
+export SKIP_REPORT_METRICS    = 1

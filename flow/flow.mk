@@ -15,12 +15,15 @@ FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	VERILOG_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))"
 
-.PHONY: synth floorplan global_place place check-floorplan flow-report FORCE
+.PHONY: synth floorplan global_place place cts grt route check-floorplan flow-report clock-report congestion-report FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 global_place: $(FLOW_RESULTS)/3_3_place_gp.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_STAMPS)/%.hash: FORCE
 	@test -n "$(FLOW_RTL)" || { echo "flow: no RTL, give design.json or FLOW_RTL"; exit 1; }
@@ -38,6 +41,20 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Stages after placement take their stamps from stamp_route.py
+$(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/route.hash: FORCE
+	@test -n "$(FLOW_RTL)" || { echo "flow: no RTL, give design.json or FLOW_RTL"; exit 1; }
+	@python3 flow/stamp_route.py $(basename $(notdir $@)) $@ $(FLOW_RTL)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.hash
+	$(FLOW_MAKE) do-4_1_cts do-4_cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.hash
+	$(FLOW_MAKE) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.hash
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
 # CI judges the legalized and repaired placement
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOORCHECK = openroad -python -exit flow/check_floorplan.py --config flow/config.mk \
@@ -48,3 +65,15 @@ check-floorplan: $(PLACED_ODB)
 
 flow-report: $(FLOW_RESULTS)/3_place.odb
 	openroad -exit -threads $(FLOW_CORES) flow/report.tcl
+
+# Clock trees in both modes, hold buffers and scan chains, on the tree or a later stage
+CLOCK_STAGE ?= 4_cts
+clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb
+	FLOW_WORK=$(FLOW_WORK) FLOW_STAGE=$(CLOCK_STAGE) CLOCK_MODE=func openroad -exit -threads $(FLOW_CORES) flow/clock_report.tcl
+	FLOW_WORK=$(FLOW_WORK) FLOW_STAGE=$(CLOCK_STAGE) CLOCK_MODE=shift openroad -exit -threads $(FLOW_CORES) flow/clock_report.tcl
+	FLOW_WORK=$(FLOW_WORK) FLOW_STAGE=$(CLOCK_STAGE) openroad -exit flow/hold_report.tcl
+	FLOW_WORK=$(FLOW_WORK) FLOW_STAGE=$(CLOCK_STAGE) openroad -exit flow/scan_trace.tcl
+
+# Overflow of the global route by direction and place
+congestion-report: $(FLOW_RESULTS)/5_1_grt.odb
+	FLOW_WORK=$(FLOW_WORK) openroad -exit flow/congestion_report.tcl

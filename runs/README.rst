@@ -61,4 +61,6 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - 1.023 mm2
      - trial_placement.rst
 
+The trial runs past placement (c1 to c3 for the clock trees, g1 to g3 for global route) are on the placement of r5 and have their own record, cts_trial.rst. The best of them, c3, reached setup -0.156 ns (TNS -0.67 ns) and hold +0.050 ns after the tree, with hold buffers at 1.88% of the cell area, and a quick global route of it overflowed 916 times.
+
 Run r4 repeated r3 on the same inputs after a change of settings that does not reach the netlist, and gave the same figures to the picosecond. Hold is not repaired before the clock tree, so the hold figures are those of ideal clocks.

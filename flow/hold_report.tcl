@@ -1,0 +1,110 @@
+set work [expr {[info exists ::env(FLOW_WORK)] ? $::env(FLOW_WORK) : "build/flow_cts"}]
+set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "4_cts"}]
+set results $work/results/ihp-sg13g2/suining_tpi/base
+set share_limit 8.0
+
+read_db $results/$stage.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# HOLD BUFFERS
+# repair_timing names the cells that it adds for hold hold<N>, behind the
+# module's prefix. A chain of them is classed by the pins at its end and the
+# port at its start.
+proc is_hold {inst} { regexp {(^|/)hold[0-9]+$} [$inst getName] }
+
+proc area_of {inst} {
+  set master [$inst getMaster]
+  expr {double([$master getWidth]) * [$master getHeight]}
+}
+
+proc chain_ends {inst} {
+  set ends {}
+  set frontier [list $inst]
+  while {[llength $frontier]} {
+    set next {}
+    foreach cell $frontier {
+      set output [$cell findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      foreach port [$net getBTerms] { lappend ends "port:[$port getName]" }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[is_hold [$iterm getInst]]} {
+          lappend next [$iterm getInst]
+        } else {
+          lappend ends $iterm
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $ends
+}
+
+proc chain_source {inst} {
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL"} { return "" }
+    set inst $driver
+  }
+}
+
+set sync_pattern {(_sync[./]meta|u_rst_[a-z]+[./]stage)(\\?\[0\\?\])?\$|_sync[./]meta\\?\[[0-9]+\\?\]\$}
+set classes {"macro pin" "sample port" "scan chain" "domain crossing" "other"}
+foreach class $classes {
+  set count($class) 0
+  set area($class) 0.0
+}
+set cell_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set cell_area [expr {$cell_area + [area_of $inst]}]
+  if {![is_hold $inst]} continue
+  incr hold_count
+  set class other
+  set ends [chain_ends $inst]
+  set source [chain_source $inst]
+  foreach end $ends {
+    if {[string match port:* $end]} {
+      if {[string match port:scan_out* $end]} { set class "scan chain" }
+      continue
+    }
+    set load [$end getInst]
+    set pin [[$end getMTerm] getName]
+    if {[[$load getMaster] isBlock]} {
+      set class "macro pin"
+      break
+    }
+    if {[string match smp_* $source]} {
+      set class "sample port"
+    } elseif {$pin eq "SCD" || [string match scan_lockup_* [$load getName]] || [string match scan_out_buffer_* [$load getName]]} {
+      set class "scan chain"
+    } elseif {$pin eq "D" && [regexp $sync_pattern [$load getName]] && $class eq "other"} {
+      set class "domain crossing"
+    }
+  }
+  incr count($class)
+  set area($class) [expr {$area($class) + [area_of $inst]}]
+}
+
+set total_area 0.0
+puts "HOLD BUFFERS, $stage"
+puts [format "  %-16s %7s %10s %8s" class cells "area um2" "share %"]
+foreach class $classes {
+  set square [expr {$area($class) / $dbu / $dbu}]
+  set total_area [expr {$total_area + $square}]
+  puts [format "  %-16s %7d %10.0f %8.2f" $class $count($class) $square [expr {100.0 * $area($class) / $cell_area}]]
+}
+set share [expr {100.0 * $total_area * $dbu * $dbu / $cell_area}]
+puts [format "  %-16s %7d %10.0f %8.2f of %.0f um2 standard cells" total $hold_count $total_area $share \
+  [expr {$cell_area / $dbu / $dbu}]]
+if {$share >= $share_limit} { puts "hold report: hold buffers take $share% of the cell area, over $share_limit%" }

@@ -1,0 +1,27 @@
+#!/usr/bin/env python3
+import sys
+
+import stamp
+
+# Stages after placement, stamped like the ones before it.
+stamp.STAGES.update({
+    "cts": {
+        "after": "place",
+        "files": ["flow/cts_prepare.tcl", "flow/scan_stitch.tcl", "flow/cts.tcl", "constraints/flow.sdc",
+                  "constraints/func.sdc"],
+        "sections": ["SCAN STITCHING", "CLOCK TREE"],
+    },
+    "grt": {
+        "after": "cts",
+        "files": [],
+        "sections": ["GLOBAL ROUTE"],
+    },
+    "route": {
+        "after": "grt",
+        "files": [],
+        "sections": ["DETAILED ROUTE"],
+    },
+})
+
+if __name__ == "__main__":
+    sys.exit(stamp.main())
