@@ -8,15 +8,15 @@ Placed block of run r6 (cells coloured by unit, macros dark grey).
 
 ## Status
 
-The specification, reference model, RTL, testbench, constraints and the flow through placement are complete at full size, and CI passes on them. Nothing is signed off: there is no clock tree, scan stitching, routing or GDS yet, so the timing, layout and deck checks of `signoff` have not run, and RTL freeze is not declared. The figures below are from commit 6905373 (RTL) with the flow of commit d02de4d, and each run has a record in runs/.
+The specification, reference model, RTL, testbench, constraints and the flow through placement are complete at full size, and CI passes on them. Nothing is signed off: there is no routed database or GDS yet, so the timing, layout and deck checks of `signoff` have not run, and RTL freeze is not declared. The figures below are from commit 6905373 (RTL) with the flow of commit d02de4d, and each run has a record in runs/.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at most 4.0 clk_smp clocks per record | 4.00 | bench, test=workload |
 | clk_smp setup, slow corner, 5% OCV, 3% uncertainty | 8.333 ns, within 5% (-0.42 ns) at placement | -0.004 ns WNS, ideal clocks | r6 placement |
 | clk_sys and pclk setup at placement | within 5% (-0.50 ns, -1.0 ns) | -0.003 ns, +8.10 ns | r6 placement |
-| hold in both modes at every corner, hold buffers | no violation, under 8% of cell area | not measured (no clock tree) | open |
-| skew and insertion delay of each tree | 0.6 ns, 3.0 ns | not measured (no clock tree) | open |
+| hold in both modes at every corner, hold buffers | no violation, under 8% of cell area | +0.050 ns at the fast corner after repair, 1.88% of cell area, placement estimate | c3 (trial, earlier RTL) |
+| skew and insertion delay of each tree | 0.6 ns, 3.0 ns | clk_sys 0.09 / 0.95 ns, pclk 0.07 / 0.76 ns, clk_smp 1.72 / 3.32 ns (missed), slow corner, func mode | c3 (trial, earlier RTL) |
 | utilization | 52% (cells and macros over the core) | 51.97% at floorplan, 53.34% placed | r6 |
 | outline | 3:2, west edge long, fixed at RTL freeze | die 1660.32 x 2491.02 um, core 1640.16 x 2460.78 um | r6 |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow, checked on the placed database | r6 |
@@ -26,7 +26,9 @@ The specification, reference model, RTL, testbench, constraints and the flow thr
 
 The block is larger than planned because the two crossing pipes hold about 32,000 of the cells. Each pipe forms eight tap products every clock for its four interleaved crossings. Two pipes are kept (NUM_PIPES = 2), since one pipe gives one record every eight clocks and misses the throughput target. The reasons are in runs/trial_placement.rst.
 
-Open items, in the order they will be taken: scan stitching with lockup latches, the clock trees and hold repair, global and detailed routing, the full sign-off in both modes at every corner, coverage, the scan shift and four-state simulations, and RTL freeze.
+A trial past placement (runs/cts_trial.rst, on the RTL before the path fixes) stitched eight scan chains with four lockup latches and built the clock trees with hold repair. clk_sys and pclk meet their skew and insertion targets in both modes, hold buffers came to 1.88% of the cell area, and setup after the tree was -0.156 ns. The clk_smp tree misses 0.6 ns of skew and 3.0 ns of insertion (1.72 ns and 3.32 ns at the slow corner), because each pipe has one clock gate for 2,900 flops, and a quick global route still overflows 916 times in the history channels.
+
+Open items, in the order they will be taken: smaller clock-gate groups in the pipes, wider history channels, global and detailed routing, the full sign-off in both modes at every corner, coverage, the scan shift and four-state simulations, and RTL freeze.
 
 ## Layout of the repository
 
