@@ -15,7 +15,7 @@ The specification, reference model, RTL, testbench, constraints and the flow thr
 | throughput | at most 4.0 clk_smp clocks per record | 4.00 | bench, test=workload |
 | clk_smp setup, slow corner, 5% OCV, 3% uncertainty | 8.333 ns, within 5% (-0.42 ns) at placement | -0.004 ns WNS, ideal clocks | r6 placement |
 | clk_sys and pclk setup at placement | within 5% (-0.50 ns, -1.0 ns) | -0.003 ns, +8.10 ns | r6 placement |
-| hold in both modes at every corner, hold buffers | no violation, under 8% of cell area | +0.050 ns at the fast corner after repair, 1.88% of cell area, placement estimate | c3 (trial, earlier RTL) |
+| hold in both modes at every corner, hold buffers | no violation, under 8% of cell area | +0.050 ns at the fast corner after the tree and repair, 1.88% of cell area, placement parasitics | c3 (trial, earlier RTL) |
 | skew and insertion delay of each tree | 0.6 ns, 3.0 ns | clk_sys 0.09 / 0.95 ns, pclk 0.07 / 0.76 ns, clk_smp 1.72 / 3.32 ns (missed), slow corner, func mode | c3 (trial, earlier RTL) |
 | utilization | 52% (cells and macros over the core) | 51.97% at floorplan, 53.34% placed | r6 |
 | outline | 3:2, west edge long, fixed at RTL freeze | die 1660.32 x 2491.02 um, core 1640.16 x 2460.78 um | r6 |
