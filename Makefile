@@ -47,16 +47,17 @@ floorcheck-bad: floorplan
 ci: check mutants coverage xsim xsim-bad claims-bad early floorcheck floorcheck-bad
 
 # SIGN-OFF
-# The whole layout to GDS, every check of the sign-off command in both modes
+# The whole layout to GDS through the ECO stage, every check of the sign-off command in both modes
 # at every corner, and then the project's own measurements on the same
 # database. The command's verdict is kept so that the own checks still run.
-# The database that sign-off reads
-FINAL_VARIANT = base
+# The database that sign-off reads: the ECO stage's repair of the routed
+# base variant on its extracted parasitics (flow/flow.mk)
+FINAL_VARIANT = eco
 FINAL_ODB = $(FLOW_WORK)/results/ihp-sg13g2/suining_tpi/$(FINAL_VARIANT)/6_final.odb
 SIGNOFF_OUT = build/signoff/suining_tpi
 
 SIGNOFF_FLAGS ?=
-signoff: gds
+signoff: eco
 	@mkdir -p build
 	-$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > build/signoff.status
 	-$(MAKE) --no-print-directory own-checks; echo $$? > build/own_checks.status

@@ -113,8 +113,13 @@ export CTS_BUF_DISTANCE       = 300
 # Trees are built on the clock muxes' outputs only. A gate then drives its
 # flops itself, and its clock pin leads them by its own delay rather than by
 # two more buffer levels. cts.tcl builds the scan_clk legs.
+# The tree builder takes the gate clones for macro sinks and clusters those in
+# fours within a diameter of its own choosing, 1,569 um in r13, so that leaf
+# nets of up to 0.43 pF reached the gates with slow edges. Gate clones are
+# clustered as the flops are, eight within 50 um.
 export CTS_ARGS               = -clk_nets {smp_clock sys_clock apb_clock} -sink_clustering_enable \
-                                -repair_clock_nets -distance_between_buffers 300 -sink_clustering_size 8
+                                -repair_clock_nets -distance_between_buffers 300 -sink_clustering_size 8 \
+                                -macro_clustering_size 8 -macro_clustering_max_diameter 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export CLOCK_ENTRY_TCL        = $(FLOW_SCRIPTS)/clock_entry.tcl

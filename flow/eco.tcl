@@ -31,8 +31,11 @@ foreach net [$block getNets] {
 # INCREMENTAL GLOBAL ROUTE
 # Opened ahead of the first edit, so that every new or changed net gets a
 # guide (nets made before it were left without one and stayed unrouted).
+# The layer adjustments are those of flow/grt.tcl, so that the new guides
+# leave Metal2 to pin access as the first route did.
 set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2-Metal3 0.3
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 

@@ -2,12 +2,12 @@ include = ["signoff/suining_tpi.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The flow's work folder and the database that the layout checks read; -D
-# points a working run at another build, variant or stage. Synthesis is
-# always the base variant's.
+# The flow's work folder and the database that the layout checks read, the
+# ECO stage's variant; -D points a working run at another build, variant or
+# stage. Synthesis is always the base variant's.
 [vars]
 work = "build/flow"
-variant = "base"
+variant = "eco"
 stage = "6_final"
 
 [files]

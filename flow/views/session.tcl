@@ -50,10 +50,37 @@ proc set_driving_cell {args} {
   }
   if {[llength $kept]} { sdc_driving_cell {*}[lrange $args 0 end-1] $kept }
 }
+# A model arc counts from the pin, whatever clock launches the data there. The
+# SDC budgets scan_in against clk_smp in func mode, and its hold false paths
+# between two clocks then leave flat timing no hold path to the first flops of
+# chains on clk_sys or pclk, while the model keeps the arc. The flat timing of
+# the views check (VIEWS_FLAT) therefore leaves out the hold false paths whose
+# ends are all clocks; false paths on ports and pins stay.
+set ::crossing_holds_left_out 0
+if {[info exists ::env(VIEWS_FLAT)]} {
+  rename set_false_path sdc_false_path
+  proc set_false_path {args} {
+    set from [lsearch -exact $args -from]
+    set to [lsearch -exact $args -to]
+    if {"-hold" in $args && "-setup" ni $args && $from >= 0 && $to >= 0 && [llength $args] == 5} {
+      set ends [concat [lindex $args $from+1] [lindex $args $to+1]]
+      if {[llength $ends] && [llength [lsearch -all -inline -not [lmap end $ends { expr {[sta::is_object $end] && [sta::object_type $end] eq "Clock"} }] 1]] == 0} {
+        incr ::crossing_holds_left_out
+        return
+      }
+    }
+    sdc_false_path {*}$args
+  }
+}
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 rename set_driving_cell {}
 rename sdc_driving_cell set_driving_cell
+if {[info exists ::env(VIEWS_FLAT)]} {
+  rename set_false_path {}
+  rename sdc_false_path set_false_path
+  puts "views: $::crossing_holds_left_out hold false paths between clocks left out of flat timing"
+}
 
 foreach clock [all_clocks] { set_propagated_clock $clock }
 sta::set_analysis_type_cmd on_chip_variation
