@@ -232,3 +232,16 @@ global_route -end_incremental -congestion_report_file $eco_reports/congestion_ec
 write_db $eco_results/eco_repaired.odb
 step_done "global route closed"
 
+
+# PORT HOLD AT THE FAST CORNER
+# A session for each sign-off mode with the fast corner alone and the SDC read
+# after the parasitics, so that port delays count from the reference pin that
+# sign-off takes (flow/eco_hold.tcl). Each edits eco_repaired.odb in place,
+# and a failure fails this session.
+foreach mode {func shift} {
+  set child [list openroad -exit -no_splash -threads [sta::thread_count] flow/eco_hold.tcl]
+  puts "eco: ECO_MODE=$mode [join $child]"
+  set ::env(ECO_MODE) $mode
+  exec {*}$child >@ stdout 2>@ stderr
+  step_done "port hold at fast, $mode"
+}

@@ -28,7 +28,7 @@ stamp.STAGES.update({
     },
     "eco": {
         "after": "final",
-        "files": ["flow/eco_load.tcl", "flow/eco_report.tcl", "flow/eco.tcl", "flow/eco_route.tcl",
+        "files": ["flow/eco_load.tcl", "flow/eco_report.tcl", "flow/eco.tcl", "flow/eco_hold.tcl", "flow/eco_route.tcl",
                   "constraints/flow.sdc", "constraints/func.sdc"],
         "sections": [],
     },

@@ -59,3 +59,35 @@ Global route used 0.3 on Metal2 and Metal3 and 0.15 on Metal4 and Metal5 (flow/g
 On the trees of r7 and r9 it did not converge. On r9 the overflow went 232, 204, 520, 363 at iterations 10, 20, 30 and 40, every unit of it at the mouth of the u_hist_4 and u_cal channel and over those two macros. That channel held 342 cells of pipe 1 (bisection and correction) besides the macros' tie cells, so nets of logic that has nothing to do with the macros left the channel through its west mouth. Both runs were stopped.
 
 The next run (r11) puts a placement blockage over every channel except a 20 um band along each macro's pin edge, which keeps the ties, the macros' own registers and their clock buffers, and moves the rest of the logic west of the column.
+
+Gate-clone clustering on the r13 placement (trial t13c)
+-------------------------------------------------------
+
+Run r13 missed the clk_smp skew (1.187 ns at slow, extracted). The tree step's log showed the cause: the tree builder takes the gate clones for macro sinks, and with no limit of our own it clustered them in fours within a diameter of 1,569 um (CTS-0029, CTS-0204), so that clkbuf_leaf_560_smp_clock drove four gate pins spread over 1,685 um and 732 leaf buffers drove four gate pins each. Trial t13c took the placement of r13 (3_place.odb, flow commit 48cad66) through the tree step again with 4 threads and `-macro_clustering_size 8 -macro_clustering_max_diameter 50` added to CTS_ARGS, which gave 722 gate clusters. Both columns are from flow/clock_report.tcl on the tree database with placement estimates (`make clock-report FLOW_STAGE=4_cts`), mode func. r13's own estimate at the tree (1.134 ns) lay within 0.06 ns of its extracted figure at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_smp, func
+     - r13 at the tree (min / mean / max, ns)
+     - t13c at the tree (min / mean / max, ns)
+   * - ungated flops, slow
+     - 2.220 / 2.459 / 2.621
+     - 2.219 / 2.457 / 2.617
+   * - gate clock pins, slow
+     - 2.480 / 2.568 / 3.075
+     - 2.369 / 2.575 / 2.754
+   * - gated flops, slow
+     - 2.620 / 2.761 / 3.354
+     - 2.542 / 2.770 / 2.962
+   * - SRAM pins, slow
+     - 2.332 / 2.386 / 2.426
+     - 2.344 / 2.379 / 2.416
+   * - skew, slow / typical / fast
+     - 1.134 / 0.960 / 0.902
+     - 0.743 / 0.599 / 0.522
+   * - insertion, slow, func / shift
+     - 3.354 / 3.465
+     - 2.962 / 3.073
+
+The tail of the gated flops is gone, and every class now spreads by about 0.4 ns at slow. The skew left is the sum of that spread and of the order of the classes: the gate pins arrive about 0.1 ns after the ungated flops instead of a gate delay ahead of them, so the gated flops end 0.3 ns after the ungated ones. With the SRAM chains also sized on this tree, the chains now start from tree nets near the macros (one to five buffers) instead of the root net. The change went into flow/config.mk for the release run; it is the third attempt at the clk_smp skew target after r11 (gate groups) and r13 (gate groups of four within 30 um).
