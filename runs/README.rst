@@ -105,6 +105,24 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - main rules clean
      - 1.243 mm2
      - signoff_r13.rst
+   * - t13c
+     - tree, on the r13 placement
+     - not timed (clock trial: clk_smp skew 0.743 / 0.599 / 0.522 ns slow / typical / fast on placement estimates, r13 1.134 ns at slow)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - tree_trials.rst
+   * - r13e
+     - ECO stage on r13, GDS and sign-off
+     - extracted: +0.014 ns func slow, every mode and corner met
+     - 0.00 ns
+     - +0.103 ns func slow, -0.016 ns shift fast (2 APB inputs), every other mode and corner met
+     - 0 router violations, 0 antenna nets
+     - main rules clean
+     - 1.260 mm2
+     - eco_r13.rst
 
 The trial runs past placement (c1 to c3 for the clock trees, g1 to g3 for global route) are on the placement of r5 and have their own record, cts_trial.rst. The best of them, c3, reached setup -0.156 ns (TNS -0.67 ns) and hold +0.050 ns after the tree, with hold buffers at 1.88% of the cell area, and a quick global route of it overflowed 916 times.
 
