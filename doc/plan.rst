@@ -220,7 +220,7 @@ In functional mode the trees are not balanced against each other. In shift mode 
 
 The RTL has one clock gate for each enable, and flat synthesis keeps it so: each pipe's gate feeds about 2,650 flops. A gate's clock pin counts as a sink and leads its flops by its own delay, so the gate delay is part of the skew. The layout therefore clones each gate by location before the tree is built, so that each copy drives at most four sinks within 30 um and needs no buffer of its own. sg13g2_slgcp_1 drives like a unit buffer, and four flops with their wire keep its output slew under 120 ps at the typical corner and its delay near 0.2 ns at the slow one. With eight flops within 60 um the copies reached 208 ps of slew and up to 0.5 ns of delay on the extracted layout. The copies share the gate's enable and scan enable, so the function is unchanged. Scan chains are stitched before the gates are cloned, so that a lockup latch counts in the group of the copy that clocks it. Each clock pin gets an input buffer, and the buffer and the clock mux are fixed on the sites beside the pin, so that the tree starts at the edge.
 
-The tree builder takes the gate clones for macro sinks and, left to itself, clusters them in fours within a diameter of its own choosing: 1,569 um in r13, where single leaf buffers drove four gate pins on up to 0.43 pF of wire and a gate behind such a leaf added 0.61 ns. The gate clones are therefore clustered as the flops are, at most eight within 50 um (CTS_ARGS in flow/config.mk). On the r13 placement that took the clk_smp skew at the tree from 1.134 to 0.743 ns at the slow corner (placement estimates; runs/tree_trials.rst). What remains is structural: the spread of each sink class is about 0.4 ns at slow, and the gate pins arrive about 0.1 ns after the ungated flops rather than a gate delay ahead of them, so the gated flops end about 0.3 ns after the ungated ones.
+The tree builder takes the gate clones for macro sinks and, left to itself, clusters them in fours within a diameter of its own choosing: 1,569 um in r13, where single leaf buffers drove four gate pins on up to 0.43 pF of wire and a gate behind such a leaf added 0.61 ns. The gate clones are therefore clustered as the flops are, at most eight within 50 um (CTS_ARGS in flow/config.mk). On the r13 placement that took the clk_smp skew at the tree from 1.134 to 0.743 ns at the slow corner (placement estimates; runs/tree_trials.rst). What remains is structural: the spread of each sink class is about 0.4 ns at slow, and the gate pins arrive about 0.1 ns after the ungated flops rather than a gate delay ahead of them, so the gated flops end about 0.3 ns after the ungated ones. On the extracted layout of the release run r14 the skew is 0.581 ns and the insertion delay 2.612 ns, the worst of both modes and every corner.
 
 The tree builder puts the clk_smp root at the middle of its sinks, about 0.8 ns of buffered wire from the mux. That path is common to every sink, so it adds to the insertion delay and not to the skew, and the insertion delay stays under 3.0 ns in both modes once scan_clk no longer passes through a tree of its own to reach the clk_smp mux. No separate trunk is built.
 

@@ -123,6 +123,15 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - main rules clean
      - 1.260 mm2
      - eco_r13.rst
+   * - r14
+     - release run from a fresh clone: GDS, ECO stage, sign-off, own checks, views
+     - extracted: +0.097 ns func slow (recovery +0.071 ns), every mode and corner met
+     - 0.00 ns
+     - +0.087 ns func fast, every mode and corner met
+     - 0 (global route), 0 router violations, 0 antenna nets
+     - main rules clean
+     - 1.262 mm2
+     - release_r14.rst
 
 The trial runs past placement (c1 to c3 for the clock trees, g1 to g3 for global route) are on the placement of r5 and have their own record, cts_trial.rst. The best of them, c3, reached setup -0.156 ns (TNS -0.67 ns) and hold +0.050 ns after the tree, with hold buffers at 1.88% of the cell area, and a quick global route of it overflowed 916 times.
 

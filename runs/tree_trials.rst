@@ -91,3 +91,5 @@ Run r13 missed the clk_smp skew (1.187 ns at slow, extracted). The tree step's l
      - 2.962 / 3.073
 
 The tail of the gated flops is gone, and every class now spreads by about 0.4 ns at slow. The skew left is the sum of that spread and of the order of the classes: the gate pins arrive about 0.1 ns after the ungated flops instead of a gate delay ahead of them, so the gated flops end 0.3 ns after the ungated ones. With the SRAM chains also sized on this tree, the chains now start from tree nets near the macros (one to five buffers) instead of the root net. The change went into flow/config.mk for the release run; it is the third attempt at the clk_smp skew target after r11 (gate groups) and r13 (gate groups of four within 30 um).
+
+In the release run r14 (runs/release_r14.rst) the same tree step, on a placement of the same inputs, gave on the extracted layout a clk_smp skew of 0.581 ns at func slow, the worst of both modes and every corner, and an insertion of 2.612 ns in shift at slow: both targets are met. The classes at func slow: ungated flops 1.908 to 2.271 ns, gate clock pins 1.971 to 2.297 ns, gated flops 2.132 to 2.490 ns, SRAM pins 1.954 to 2.180 ns.

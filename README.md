@@ -2,46 +2,52 @@
 
 Suining-TPI is the trigger-time interpolator of one channel of a four-channel oscilloscope acquisition ASIC. It takes the channel's 960 MS/s stream as eight 10-bit samples per 120 MHz clock, flags trigger crossings to the trigger sequencer, and for each crossing that the sequencer qualifies it corrects the four interleaved sub-converters' gain, offset and skew and bisects an 8-tap sinc interpolation to 1/256 of a sample. It is one flat block in IHP SG13G2 with ten SRAM macros, built with OpenROAD-flow-scripts and the project's own floorplan, grid, clock, scan and repair scripts.
 
-<img src="runs/route_r13.png" width="240" alt="Routed block, run r13: macros dark grey in the east column with their registers in bands along the pin edges, pipe 0 red in the north, pipe 1 orange in the south, dispatch and history blue, record FIFO green">
+<img src="runs/route_r14.png" width="240" alt="Routed block, release run r14: macros dark grey in the east column with their registers in bands along the pin edges, pipe 0 red in the north, pipe 1 orange in the south, dispatch and history blue, record FIFO green">
 
-Routed block of run r13 (cells coloured by unit, macros dark grey, fill left out).
+Routed block of the release run r14 after its ECO stage (cells coloured by unit, macros dark grey, fill left out).
 
 ## Status
 
-The block is not signed off. Run r13, the second full pass, took the frozen RTL to GDS with the closure changes that the r11 sign-off called for, and `make signoff` ran every check of `signoff` in modes func and shift at the slow, typical and fast corners, and then the project's own checks. Its verdict is in runs/signoff_r13.rst. The constraints, shift-mode balance and clock-slew classes now pass sign-off: constrained, exceptions and clocks pass (shift-mode port skew and clock slew included), and the APB output hold of shift mode is met. Setup and hold at the SRAM enables and write data, an APB input hold in shift mode, and slew and capacitance on some long nets remain, because the flow repairs on estimated wires and the ECO stage on the extracted layout is written but not yet part of `make signoff`. The clk_smp skew target is missed (1.187 ns), and the cause is known (see below). Every miss is listed in signoff/pending with its figure and cause. The sign-off command's sdc check also fails on the func-mode port delays that the scan ports now carry, because the specification's limits budget the scan ports in shift mode only; that is a gap in the limits and is listed as such. A run of the failing groups with the new list ended OPEN on slack, electrical and sdc and PASS on clocks, constrained and exceptions.
+Release 1.0 is commit c3465fa, built by run r14 (runs/release_r14.rst), with the annotated tag v1.0 on that commit. It is not signed off: its `make signoff` from a fresh clone ended SIGNOFF FAIL with 28 checks passed, failed on electrical and open on sdc.
 
-The figures below are from run r13 (RTL of commit 6905373, flow of commit 48cad66) unless the run column says otherwise.
+- Signed off by the sign-off command in r14: setup, hold, recovery and removal in modes func and shift at the slow, typical and fast corners on the extracted layout (worst setup +0.097 ns and recovery +0.071 ns at func slow, worst hold +0.087 ns at func fast), clock slew and port skew, slew and fanout, DRC (main rules), LVS, antennas, routing, IR drop, power, placement, the outline goal, crossings, equivalence, the bench, coverage, mutants and the gate-level simulation.
+- Failed: electrical, on one pin. u_history.read_data[144]/Q drives 311.8 fF at slow against 300 fF in both modes. The ECO stage did not see it before its change, and its own figures after the route show it. It has stood in signoff/pending since the run.
+- Open: sdc, on a gap in the specification's limits. They budget the scan ports in shift mode only, while func mode needs port delays on them, so no [[timing.port]] covers scan_in and scan_out in func.
+- The hand-off views of r14 (`make views`) passed their own check: every view names the RTL's ports, the abstract's outline is the database's, and the slow models' arcs lie within 1.9 ps of flat timing (doc/integration.rst).
+- The project's own checks in r14: clk_smp skew 0.581 ns and insertion 2.612 ns (both met, at every corner and in both modes), the hold buffers at 2.64% (met), the SRAM registers and paths, the scan chains, the floorplan and the four-state simulations pass. The SRAM clock lead is missed at three history macros (0.099 to 0.190 ns against 0.2 ns) and is pending.
 
-RTL freeze: the RTL is frozen at commit 6905373 (rtl/ and design.json's files). The closure runs called for no RTL change, and r13's synthesized netlist is byte for byte that of r11.
+The figures below are from run r14 (RTL of commit 6905373; layout stages of commit f43c8a1, ECO stage of commit ee987fc; see the release record for how the run's checkout moved) unless the run column says otherwise.
+
+RTL freeze: the RTL is frozen at commit 6905373 (rtl/ and design.json's files). The closure runs called for no RTL change, and r14's synthesized netlist is byte for byte that of r11 and r13.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 4.0 clk_smp clocks per record | 4.00 | bench, test=workload |
-| setup, every mode and corner, extracted | no violation | func slow -0.399 ns (131 endpoints, TNS -12.08 ns, u_pipe_1 phase-table enables); typical and fast met; shift met | r13, signoff |
-| hold, every mode and corner, extracted | no violation | func -0.182 / -0.080 / -0.025 ns slow / typical / fast at phase-table write data; shift -0.134 / -0.078 / -0.066 ns at APB inputs; shift output hold met (r11: -0.85 ns) | r13, signoff |
-| clock slew and port skew | 150 ps at typical; port registers within the allowance | met in both modes (r11: 208 ps, shift port skew 1.39 ns) | r13, signoff clocks |
-| hold buffers | under 8% of standard-cell area | 1,318 cells, 1.83% in r11 (r13 in runs/signoff_r13.rst) | r13, flow/hold_report.tcl |
-| skew of each tree, every sink, both modes, every corner | 0.6 ns | clk_smp 1.187 ns at slow (missed); clk_sys 0.047 ns, pclk 0.016 ns | r13, flow/clock_report.tcl, extracted |
-| insertion delay of each tree | 3.0 ns | clk_smp 3.082 ns at slow (missed by 82 ps at one gate clone); clk_sys and pclk under 1.2 ns in func, about 2.8 ns in shift | r13, flow/clock_report.tcl, extracted |
-| SRAM clock lead | 0.2 to 0.4 ns ahead of the flops | 0.113 to 0.307 ns at eight macros, u_pipe_0's tables -0.048 and -0.204 ns (missed) | r13, flow/clock_report.tcl, extracted |
-| SRAM registers | in the band at the pin edge | 486 registers moved into the bands, 10 to 12 um from their pins on average in placement (r11: 780 to 1,090 um) | r13, flow/sram_paths.tcl |
-| utilization | 52% (cells and macros over the core) | 51.97% at floorplan, 58.8% at the end (1.243 mm2 of standard cells) | r13 |
-| outline | the specification's, fixed at RTL freeze | die 1660.32 x 2491.02 um (4,135,890 um2), core 1640.16 x 2460.78 um | r13, signoff goals |
-| pins | west group in the previous order, centred; scan_clk just north of it | checked on the placed and final databases | r13, flow/check_floorplan.py |
-| routing | no DRC, no antenna, signals Metal2 to Metal5 | 0 router violations after antenna repair; detailed routing 35 minutes, 15,596 violations after its first pass (r11: 57 minutes, 29,329) | r13 |
-| electrical | Liberty and SDC slew, capacitance and fanout | slew 18 pins at slow (r11: 36), capacitance 22 pins (r11: 70), fanout met | r13, signoff electrical |
-| static IR drop | 3% per rail, fed at the TopMetal2 crossings | VDD 0.39%, VSS 0.33% at 86.3 mW (bench workload; r11: 71.9 mW, the gate clones and scan_clk legs add clock power) | r13, signoff ir and power |
-| DRC and LVS | the kit's decks, no waiver | DRC main rules clean, LVS clean; the kit's extra rules clean on the r11 GDS (runs/drc_extra_r11.rst), not yet run on r13; the SRAMs are the kit's black boxes | r13, signoff drc and lvs |
-| scan | eight chains, shift through every chain | r11: 1,105 to 1,106 flops a chain, every chain shifts (r13 in runs/signoff_r13.rst) | r13, make scan-sim |
-| four-state reset | no control output unknown after reset | none unknown, RTL and synthesized netlist | make xsim, make xsim-gates |
-| coverage | 90% of lines and branches | 100% and 100%, no exclusion | CI |
-| size | 32,000 cells planned, 64,000 sign-off ceiling | 51,773 cells in the synthesized netlist (buffers left out) | r13, signoff size |
+| throughput | at most 4.0 clk_smp clocks per record | 4.00 | r14, bench test=workload, signoff goals |
+| setup, every mode and corner, extracted | no violation | met: func +0.097 / +2.423 / +3.420 ns slow / typical / fast, recovery +0.071 ns at slow; shift +16.6 ns or more (r13 before the ECO stage: -0.399 ns) | r14, signoff slack |
+| hold, every mode and corner, extracted | no violation | met: func +0.160 / +0.145 / +0.087 ns, shift +0.268 / +0.186 / +0.112 ns, output hold +0.187 ns or more (r13: -0.182 ns) | r14, signoff slack |
+| clock slew and port skew | 150 ps at typical; port registers within the allowance | 103 ps; port skew 0.340 ns func (clk_smp, 0.5 ns allowed), 0.354 ns shift (1.2 ns allowed) | r14, signoff clocks |
+| hold buffers | under 8% of standard-cell area | 2,038 cells, 2.64% (macro pins 0.35, sample port 0.42, scan chains 1.16, domain crossings 0.01, other 0.71) | r14, flow/hold_report.tcl |
+| skew of each tree, every sink, both modes, every corner | 0.6 ns | clk_smp 0.581 ns at func slow (r13: 1.187 ns), clk_sys 0.077 ns, pclk 0.016 ns | r14, flow/clock_report.tcl, extracted |
+| insertion delay of each tree | 3.0 ns | clk_smp 2.612 ns, clk_sys 2.687 ns, pclk 2.747 ns, all in shift at slow (r13: 3.197 ns) | r14, flow/clock_report.tcl, extracted |
+| SRAM clock lead | 0.2 to 0.4 ns ahead of the flops | 0.237 to 0.325 ns at seven macros; u_hist_2 0.099, u_hist_4 0.179, u_hist_3 0.189 ns (missed) | r14, flow/clock_report.tcl, extracted |
+| SRAM registers | in the band at the pin edge | every judged register in its band, read and write paths met | r14, flow/sram_paths.tcl |
+| utilization | 52% (cells and macros over the core) | 51.97% at floorplan, 59.3% at the end (1.262 mm2 of standard cells) | r14, signoff placement |
+| outline | the specification's, fixed at RTL freeze | die 1660.32 x 2491.02 um (4,135,890 um2), core 1640.16 x 2460.78 um | r14, signoff goals |
+| pins | west group in the previous order, centred; scan_clk just north of it | checked on the placed and final databases | r14, flow/check_floorplan.py |
+| routing | no DRC, no antenna, signals Metal2 to Metal5 | 0 router violations, 0 opens, 0 shorts, 0 antenna nets; 16,221 violations after the first detailed-routing pass, 0 global-route overflow | r14, signoff routing and antenna |
+| electrical | Liberty and SDC slew, capacitance and fanout | slew and fanout met; capacitance over at one pin (u_history.read_data[144]/Q, 311.8 fF against 300 fF at slow), pending | r14, signoff electrical |
+| static IR drop | 3% per rail, fed at the TopMetal2 crossings | VDD 0.30%, VSS 0.30% at 87.0 mW (bench workload) | r14, signoff ir and power |
+| DRC and LVS | the kit's decks, no waiver | DRC main rules clean, LVS clean; the kit's extra rules clean on the r11 GDS (runs/drc_extra_r11.rst), not run on the released GDS; the SRAMs are the kit's black boxes | r14, signoff drc and lvs |
+| scan | eight chains, shift through every chain | 8,845 flops in 8 chains, every chain shifts | r14, flow/scan_trace.tcl, make scan-sim |
+| four-state reset | no control output unknown after reset | none unknown, RTL and synthesized netlist | r14, make xsim, make xsim-gates |
+| coverage | 90% of lines and branches | 100% and 100%, no exclusion | r14, signoff coverage |
+| size | 32,000 cells planned, 64,000 sign-off ceiling | 51,773 cells in the synthesized netlist, 47,909 without buffers and ties | r14, signoff size |
 
 The block is larger than planned because the two crossing pipes hold about 32,000 of the cells. Each pipe forms eight tap products every clock for its four interleaved crossings. Two pipes are kept (NUM_PIPES = 2), since one pipe gives one record every eight clocks and misses the throughput target. The reasons are in runs/trial_placement.rst.
 
-What the closure runs changed, and why (runs/closure_r12.rst, runs/signoff_r13.rst, runs/grt_trial.rst, doc/design_review.rst): the flow now times func and shift as the union of their constraints, the scan ports have port delays in func mode and every chain ends on a clk_smp flop, the clk_sys and pclk trees take scan_clk in shift mode through buffer legs that bring them to the clk_smp tree's mean arrival, clock gates are cloned into groups of four within 30 um, each SRAM's own registers are moved into a 30 um band at its pin edge, and global routing leaves Metal2 to pin access.
+What the closure runs changed, and why (runs/closure_r12.rst, runs/signoff_r13.rst, runs/eco_r13.rst, runs/tree_trials.rst, runs/grt_trial.rst, doc/design_review.rst): the flow times func and shift as the union of their constraints, the scan ports have port delays in func mode and every chain ends on a clk_smp flop, the clk_sys and pclk trees take scan_clk in shift mode through buffer legs that bring them to the clk_smp tree's mean arrival, clock gates are cloned into groups of four within 30 um and the tree builder clusters the clones eight within 50 um, each SRAM's own registers are moved into a 30 um band at its pin edge, global routing leaves Metal2 to pin access, and the ECO stage repairs the routed database on its extracted parasitics before sign-off.
 
-Open items, in the order they will be taken: the ECO stage on the extracted layout (flow/eco.tcl, runs/eco_r11.rst: on a copy of r11 it took setup from -0.439 to -0.375 ns and hold from -0.471 to -0.106 ns at slow, not yet run on r13) into `make signoff` for setup, hold, slew and capacitance; the clk_smp skew, whose tail comes from leaf nets of up to 0.43 pF that reach gate clones with a slow edge (a limit on the tree builder's cluster diameter is the next attempt); the SRAM clock leads of u_pipe_0's tables; the hand-off views of the signed-off database, whose own check passed on r11 and failed on r13 because the func-mode model holds hold arcs from scan_in that flat timing does not (the check must leave out arcs that an exception removes), and release 1.0; and the kit's extra DRC rules on the released GDS.
+Open items: the capacitance pin above, for a second ECO round on the extracted layout; the SRAM clock lead of three history macros; the limits' gap for the func-mode scan port budgets; and the kit's extra DRC rules on the released GDS.
 
 ## Layout of the repository
 
@@ -68,7 +74,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff` on lock, design, bench, mutants and coverage, the four-state reset simulation and its bad-input case, the bench with the claim checkers of the mutant survivors and their bad states (`make claims-bad`), takes the flow through placement, runs `signoff --early` on the placed database, and checks the placed floorplan against its targets and that check against a broken floorplan. It took 16 minutes on a clean clone of commit 79be982 with an empty HOME, beside a layout run.
 
-`make signoff` builds everything to GDS (synthesis, floorplan, placement, tree, global and detailed route, fill, final report, GDS), repairs the routed database on its extracted parasitics in the ECO stage (`make eco`: buffers and repair in a session of three corners, then a session for each sign-off mode at the fast corner for the hold of port paths, an incremental route, antenna rounds, fill and a new GDS, written as the flow variant eco), runs `signoff run signoff/suining_tpi.toml` (every check, both modes, every corner), and then the project's own checks on the same database (`make own-checks`): the clock report of each tree in both modes at the slow, typical and fast corners with the sign-off run's extracted parasitics, by sink class and with the SRAM leads, the hold-buffer split, the scan chain trace, the SRAM paths, the floorplan, outline and pin check, the scan shift simulation through every chain (and its bad-input case), and the four-state simulations. Each own check ends with a PASS or FAIL line and fails the target on a miss unless its key stands in signoff/pending, and `make own-checks-bad` shows the clock, hold and SRAM checks failing on broken copies of the database. In run r13 the layout took about two hours and a quarter on 8 threads and the sign-off run about 40 minutes. Each stage reruns only when the content of its inputs changes. Sign-off and the own checks read the eco variant. `make views` builds the hand-off views into build/views and checks them (doc/integration.rst). Other targets: `make model` regenerates the committed test data and runs the model's self-check, `make place` runs the flow through placement with repair, and `make flow-report` prints the placed timing and size.
+`make signoff` builds everything to GDS (synthesis, floorplan, placement, tree, global and detailed route, fill, final report, GDS), repairs the routed database on its extracted parasitics in the ECO stage (`make eco`: buffers and repair in a session of three corners, then a session for each sign-off mode at the fast corner for the hold of port paths, an incremental route, antenna rounds, fill and a new GDS, written as the flow variant eco), runs `signoff run signoff/suining_tpi.toml` (every check, both modes, every corner), and then the project's own checks on the same database (`make own-checks`): the clock report of each tree in both modes at the slow, typical and fast corners with the sign-off run's extracted parasitics, by sink class and with the SRAM leads, the hold-buffer split, the scan chain trace, the SRAM paths, the floorplan, outline and pin check, the scan shift simulation through every chain (and its bad-input case), and the four-state simulations. Each own check ends with a PASS or FAIL line and fails the target on a miss unless its key stands in signoff/pending, and `make own-checks-bad` shows the clock, hold and SRAM checks failing on broken copies of the database. In the release run r14 the layout took 2 hours 11 minutes on 8 threads, the ECO stage 81 minutes and the sign-off run 38 minutes. Each stage reruns only when the content of its inputs changes. Sign-off and the own checks read the eco variant. `make views` builds the hand-off views into build/views and checks them (doc/integration.rst). Other targets: `make model` regenerates the committed test data and runs the model's self-check, `make place` runs the flow through placement with repair, and `make flow-report` prints the placed timing and size.
 
 Flat timing across a hierarchy does not apply: the block is one flat layout with no hardened partition, so the sign-off command's own timing is the block's flat timing.
 
