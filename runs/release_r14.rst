@@ -16,7 +16,7 @@ The clone was taken at commit f43c8a1. Twice while the run went on, the checkout
 - at 11:47 to ee987fc and then 96a139f, before the ECO stage started at 12:10: the ECO stage's port-hold sessions (flow/eco_hold.tcl, the end of flow/eco.tcl, the stage's stamp list) and the pending list;
 - at 11:59 to c3cc26a (the sign-off record renewed from r13e's slack figures, and the pending list), and at 13:41 and 13:43, during sign-off, to f9793ed and c3465fa (a pending row for the capacitance miss that the ECO stage's own figures showed).
 
-None of these commits changes an input of synthesis, floorplan, placement, the tree or the routes (their stamps take the same content at f43c8a1 and at c3465fa), so the base variant is that of f43c8a1. The ECO stage ran with the scripts of ee987fc. Sign-off read signoff/pending as its groups came to be judged: electrical was judged at 13:35, before the capacitance row was added, and failed. The release is commit c3465fa, the state of the checkout at the end of the run.
+None of these commits changes an input of synthesis, floorplan, placement, the tree or the routes (their stamps take the same content at f43c8a1 and at c3465fa), so the base variant is that of f43c8a1. The ECO stage ran with the scripts of ee987fc. Electrical was judged at 13:35 and failed; the capacitance row was added at 13:41, and the verdict at the end did not take it. The release is commit c3465fa, the state of the checkout at the end of the run.
 
 Layout
 ------
