@@ -142,7 +142,7 @@ Views
    PASS  suining_tpi.lef: outline 1660.320 x 2491.020 um, database die 1660.320 x 2491.020 um
    views check: PASS
 
-Every view names the RTL's 281 ports with their directions (the GDS by its labels). The abstract's 283 pins, supply straps included, are those of r13's abstract. The check's bad case (`make views-check-bad`, an abstract without rec_ready) was not run on r14's views.
+Every view names the RTL's 281 ports with their directions (the GDS by its labels). The abstract's 283 pins, supply straps included, are those of r13's abstract. After the run, the check's bad case (`make views-check-bad`, a copy of r14's views whose abstract lacks rec_ready) failed as intended: "FAIL  suining_tpi.lef: lacks port rec_ready".
 
 Not run
 -------
