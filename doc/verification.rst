@@ -266,7 +266,7 @@ Own checks
      -
      - eight balanced chains, a lockup latch at each change of tree
 
-The clock and SRAM checks read the sign-off run's extracted parasitics, and with estimated ones they fail. The SRAM registers are those of the Floorplan section of the Suining-TPI plan. Registers that serve several macros (the phase tables' write data) and registers behind logic on an address or enable are therefore not held to the band, but their paths still count for the slack. The clock report runs one OpenROAD session per mode and corner, and each session prints the spread of arrivals by sink class (ungated flop, gate clock pin, gated flop, SRAM pin, lockup latch) and the lead of each SRAM clock pin, and writes its figures to a file. A last step reads all six files, prints the worst skew and insertion delay of each tree, and gives the verdict. The SRAM clock lead is judged in func mode at the slow corner, where the flow sets it. It shrinks with every delay at the faster corners, so a window in ns cannot hold at all three, and the other corners are only printed.
+The clock and SRAM checks read the sign-off run's extracted parasitics, and with estimated ones they fail. The SRAM registers are those of the Floorplan section of the Suining-TPI plan. Registers that serve several macros (the phase tables' write data) and registers behind logic on an address or enable are therefore not held to the band, but their paths still count for the slack. The clock report runs one OpenROAD process per mode and corner. Each prints the spread of arrivals by sink class (ungated flop, gate clock pin, gated flop, SRAM pin, lockup latch) and how far each SRAM clock pin arrives ahead of the flops, and writes its figures to a file. A last step reads all six files, prints the worst skew and insertion delay of each tree, and gives the verdict. The SRAM clock lead is judged in func mode at the slow corner, where the flow sets it. It shrinks with every delay at the faster corners, so a window in ns cannot hold at all three, and the other corners are only printed.
 
 ``make own-checks-bad`` runs in make signoff after the own checks. It writes three broken copies of the final database to build/own_bad and runs each check on its copy without the pending list. It passes only if each check exits non-zero with a verdict that names the cause.
 

@@ -37,7 +37,7 @@ Two stops in the tree script, both found by the first run of its new parts, are 
    * - clk_smp tree mean in shift mode
      - 2.60 ns (extracted)
      - 2.81 ns
-   * - SRAM leads at slow, estimated (target 0.3 ns)
+   * - SRAM clock leads at slow, estimated (target 0.3 ns)
      - 0.156 to 0.358 ns
      - -0.059 to 0.383 ns; u_pipe_1's tables 0.002 and -0.059 ns
    * - hold buffers added at the tree

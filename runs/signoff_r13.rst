@@ -17,7 +17,7 @@ Layout
      - 6 min; 486 registers moved into the macro bands, 10 to 12 um from their pins on average (168 to 784 um before)
    * - clock trees
      - 8 min, 1,591 gate clones
-     - 11 min, 2,896 gate clones; SRAM leads 0.126 to 0.219 ns on the estimate; scan_clk legs of 17 and 12 buffers, 0.044 and 0.013 ns from the clk_smp mean on the estimate
+     - 11 min, 2,896 gate clones; SRAM clock leads 0.126 to 0.219 ns on the estimate; scan_clk legs of 17 and 12 buffers, 0.044 and 0.013 ns from the clk_smp mean on the estimate
    * - global route
      - 25 min, 0 overflow
      - 25 min, 0 overflow with Metal3 at 0.4 (the first attempt at 0.5 ended with 12 horizontal overflows at the west mouths of the history channels, GRT-0116); setup met and hold -0.059 ns with its 0.05 ns margin at one scan input after the repair
@@ -73,7 +73,7 @@ Skew clk_smp 1.187 / 0.867 / 0.659 ns at slow / typical / fast (r11: 0.897 / 0.6
 
 The tail is one kind of path. The latest sink, u_pipe_0.access_wdata[40], is clocked through clkbuf_leaf_559_smp_clock, a leaf buffer that drives four sinks on 0.43 pF of wire (0.47 ns), and then through u_pipe_0.u_clock_gate.u_cell_clone_1019, which sees that slow edge and adds 0.61 ns into a load of 0.01 pF. The gate clock pins themselves spread by 0.686 ns. Smaller gate groups brought the clock slew under 150 ps, but the tree builder clustered far-apart gate pins behind single leaf buffers. The next attempt limits the cluster diameter of the tree builder.
 
-SRAM leads at slow, extracted (target 0.2 to 0.4 ns): u_cal 0.305, u_hist_0 0.290, u_hist_1 0.307, u_hist_2 0.178, u_hist_3 0.215, u_hist_4 0.113, u_pipe_0.u_phase_0 -0.048, u_pipe_0.u_phase_1 -0.204, u_pipe_1.u_phase_0 0.291, u_pipe_1.u_phase_1 0.260 ns. u_pipe_0's tables hang on chains of seven and eight buffers from an early net, whose wire the estimate missed.
+SRAM clock leads at slow, extracted (target 0.2 to 0.4 ns): u_cal 0.305, u_hist_0 0.290, u_hist_1 0.307, u_hist_2 0.178, u_hist_3 0.215, u_hist_4 0.113, u_pipe_0.u_phase_0 -0.048, u_pipe_0.u_phase_1 -0.204, u_pipe_1.u_phase_0 0.291, u_pipe_1.u_phase_1 0.260 ns. u_pipe_0's tables hang on chains of seven and eight buffers from an early net, whose wire the estimate missed.
 
 Worst paths
 -----------
