@@ -42,59 +42,30 @@ global_route -start_incremental
 # BUFFERS ON THE EXTRACTED TIMING
 # Repair sees a changed net through a placement estimate, which fell short
 # of the routed wire by up to 0.4 ns on the SRAM enable paths, so the worst
-# stages are buffered here on the extracted values. A macro pin over its slew
-# or capacitance limit gets a buffer just outside the macro. A weak driver of
-# a long net (over 60 fF and 0.5 ns) on a failing setup path, or one over
-# its own slew or capacitance limit, gets a sg13g2_buf_8 beside it.
+# stages are buffered here on the extracted values (flow/eco_buffers.tcl).
+# A macro pin at 90% of its slew or capacitance limit or more, at any corner,
+# gets a buffer just outside the macro. The weak driver of a net at that
+# share, or of a long net (over 60 fF and 0.5 ns) on a failing setup path,
+# gets a sg13g2_buf_8 beside it.
+source flow/eco_buffers.tcl
 read_parasitics $spef_dir $figures [dict keys $corner_files]
-set dbu [$block getDbUnitsPerMicron]
-set strong {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 set at_macro [dict create]
 set at_driver [dict create]
-report_check_types -max_slew -max_capacitance -violators -scenes slow > $eco_reports/eco_electrical.rpt
-set stream [open $eco_reports/eco_electrical.rpt]
-foreach line [split [read $stream] \n] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-  set pin [sta::find_pin $name]
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[[$inst getMaster] isBlock]} {
-    dict set at_macro $name $pin
-  } elseif {[sta::pin_direction $pin] eq "output" && [[sta::sta_to_db_net [$pin net]] getSigType] ne "CLOCK"} {
-    dict set at_driver $name $pin
-  }
-}
-close $stream
+set limit_pins [eco_limit_pins [dict keys $corner_files] $eco_limit_share $eco_reports/eco_limits_1.rpt]
+foreach name [eco_sort_pins $limit_pins at_macro at_driver] { puts "eco: left at its limit share: $name" }
 report_checks -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 -slack_max 0 \
   -fields {capacitance} -digits 4 > $eco_reports/eco_setup_paths.rpt
 set stream [open $eco_reports/eco_setup_paths.rpt]
 foreach line [split [read $stream] \n] {
   if {![regexp {^\s+(\S+)\s+(\S+)\s+\S+\s+[v^]\s+(\S+)\s+\((\S+)\)$} $line -> cap delay name cell]} continue
-  if {![string is double $cap] || $cap < 0.06 || $delay < 0.5 || $cell in $strong} continue
+  if {![string is double $cap] || $cap < 0.06 || $delay < 0.5 || $cell in $eco_strong} continue
   set pin [sta::find_pin $name]
   if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
   if {[[sta::sta_to_db_net [$pin net]] getSigType] ne "CLOCK"} { dict set at_driver $name $pin }
 }
 close $stream
-
-proc buffer_name {pin} { string cat eco_buffer_ [regsub -all {[^A-Za-z0-9_]} [sta::get_full_name $pin] _] }
-dict for {name pin} $at_macro {
-  set macro [sta::sta_to_db_inst [$pin instance]]
-  set pin_box [[$macro findITerm [string range $name [string last / $name]+1 end]] getBBox]
-  set box [$macro getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-  set y [expr {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax] ? [$box yMin] / double($dbu) - 5 : [$box yMax] / double($dbu) + 5}]
-  if {[sta::pin_direction $pin] eq "output"} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [$pin net] -location [list $x $y] -buffer_name [buffer_name $pin] -net_name [buffer_name $pin]_net
-  } else {
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [list $x $y] -buffer_name [buffer_name $pin] -net_name [buffer_name $pin]_net
-  }
-}
-dict for {name pin} $at_driver {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  set box [$inst getBBox]
-  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [$pin net] -location $location -buffer_name [buffer_name $pin] -net_name [buffer_name $pin]_net
-}
+dict for {name pin} $at_macro { eco_buffer_macro_pin $name $pin }
+dict for {name pin} $at_driver { eco_buffer_driver $name $pin }
 puts "eco: [dict size $at_macro] macro pins and [dict size $at_driver] drivers buffered on the extracted timing"
 step_done "buffers on the extracted timing"
 

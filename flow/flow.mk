@@ -129,6 +129,9 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/suining_tpi/eco
 ECO_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/suining_tpi/eco/eco.log
 ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
 ECO_RUN = bash -o pipefail -c
+# Further rounds on the extracted eco layout (flow/eco_margin.tcl), each only
+# while a pin stands at its limit share after the last route
+ECO_MARGIN_ROUNDS = 2 3
 
 .PHONY: eco
 eco: $(ECO_LOG)
@@ -148,4 +151,13 @@ $(ECO_LOG): $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.hash
 	$(ECO_RUN) 'time (FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash flow/rename_nets.tcl) 2>&1 | tee -a $@.part'
 	$(ECO_RUN) 'time (FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_report.tcl) 2>&1 | tee -a $@.part'
+	$(ECO_RUN) 'time (set -e; for round in $(ECO_MARGIN_ROUNDS); do \
+	  rm -f $(ECO_RESULTS)/eco_repaired.odb; \
+	  FLOW_WORK=$(FLOW_WORK) ECO_ROUND=$$round openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_margin.tcl; \
+	  test -e $(ECO_RESULTS)/eco_repaired.odb || break; \
+	  FLOW_WORK=$(FLOW_WORK) FILL_CELLS="$(ECO_FILL_CELLS)" openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_route.tcl; \
+	  $(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds; \
+	  FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash flow/rename_nets.tcl; \
+	  FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_report.tcl; \
+	done) 2>&1 | tee -a $@.part'
 	mv $@.part $@
