@@ -132,6 +132,24 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - main rules clean
      - 1.262 mm2
      - release_r14.rst
+   * - r14m
+     - a further ECO round alone on r14's eco layout, no sign-off
+     - extracted (the round's own figures): +0.093 ns at slow
+     - 0.00 ns
+     - +0.039 ns at slow (r14: +0.087 ns at fast)
+     - 0 router violations, 0 antenna nets
+     - not run
+     - not recorded
+     - eco_r15.rst
+   * - r15
+     - ECO stage of 557207b (limit share, three rounds) on r14's layout, sign-off, own checks, views
+     - extracted: +0.095 ns func slow (recovery +0.089 ns), every mode and corner met
+     - 0.00 ns
+     - +0.085 ns func fast, every mode and corner met
+     - 0 router violations, 0 antenna nets
+     - main rules clean
+     - 1.263 mm2
+     - eco_r15.rst
 
 The trial runs past placement (c1 to c3 for the clock trees, g1 to g3 for global route) are on the placement of r5 and have their own record, cts_trial.rst. The best of them, c3, reached setup -0.156 ns (TNS -0.67 ns) and hold +0.050 ns after the tree, with hold buffers at 1.88% of the cell area, and a quick global route of it overflowed 916 times.
 

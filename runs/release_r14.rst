@@ -104,7 +104,7 @@ Passed: lock, design, size, structure, bench, coverage, crossings, equiv, placem
      - +0.112
      - scan_in[7] to u_rst_p.stage[0]/SCD
 
-The worst setup path at func slow is u_pipe_0.u_correct/advance to u_pipe_0.u_correct/capture_coeff[100]/D, and the worst recovery path u_rst_smp.stage[3] to u_pipe_1.mem_rdata[30]/RESET_B. Output hold: +0.187 ns or more. Clock-pin slew 103 ps at typical, port skew 0.340 ns (func, clk_smp) and 0.354 ns (shift). Power 87.0 mW on the bench workload (clock 53.2 mW, SRAMs 8.2 mW), IR drop 0.30% on each rail. DRC ran the 590 main rules with no violation; the kit's extra rules were not run. LVS compared 433,966 instances, 69,699 nets and 283 ports with no fault. Cell area 1.262 mm2 (59.3% with the macros), 69,311 placed cells, 4.45 m of wire.
+The worst setup path at func slow is u_pipe_0.u_correct/advance to u_pipe_0.u_correct/capture_coeff[100]/D, and the worst recovery path u_rst_smp.stage[3] to u_pipe_1.mem_rdata[30]/RESET_B. Output hold: +0.187 ns or more. Clock-pin slew 103 ps at typical, port skew 0.340 ns (func, clk_smp) and 0.354 ns (shift). Power 87.0 mW on the bench workload (clock 53.2 mW, SRAMs 8.2 mW), IR drop 0.30% on each rail. DRC ran the 590 main rules with no violation; the kit's extra rules were not run in this run, and ran clean on its GDS afterwards (runs/drc_extra_r14.rst). LVS compared 433,966 instances, 69,699 nets and 283 ports with no fault. Cell area 1.262 mm2 (59.3% with the macros), 69,311 placed cells, 4.45 m of wire.
 
 After the run, `signoff run signoff/suining_tpi.toml --only electrical -j 4 --out build/signoff/elec_check` on the same database with the list of c3465fa ended with electrical OPEN (SIGNOFF PARTIAL). A whole run with that list was not made.
 
