@@ -126,3 +126,16 @@ Own checks
 - SRAM clock lead at slow: u_hist_2 0.096 ns, u_hist_4 0.176 ns and u_hist_3 0.183 ns against 0.2 ns (missed, pending); the other seven macros 0.236 to 0.334 ns.
 - Hold buffers 2,041 cells, 2.64% of the standard-cell area (macro pins 0.35, sample port 0.42, scan chains 1.15, domain crossings 0.01, other 0.71).
 - scan_trace: 8,845 flops in 8 chains. sram_paths: every judged register in its band, read and write paths met.
+- floorplan, scan_sim (8 chains), scan_sim_bad, xsim and xsim_gates: PASS. own checks: 0 of 9 failed, 1 failed on the pending list only; own-checks-bad: the clock, hold and SRAM checks fail on their broken copies as intended. `make signoff` exited 0 at 18:54.
+
+Views
+-----
+
+`make views` (18:54 to 19:08) built all six kinds from r15's eco database and the sign-off run's parasitics, and the views check passed: every view names the RTL's 281 ports with their directions (the SDCs 280 and 278, without the clock-only ports), the LEF outline is the database's 1660.320 x 2491.020 um, and the slow models' arcs lie within 1.90 ps of flat timing (304 setup, 298 hold and 242 clock-to-output arcs in func; 304, 304 and 242 in shift; 5 ps allowed).
+
+What remains
+------------
+
+- r15 kept r14's base variant, so it is not the fresh-clone release run that the ECO change still needs; release 1.0 stays r14.
+- The further rounds cost 77 minutes, and round 3 ran for one pin at 90.2% of its limit.
+- In r14m the rule's buffer beside a driver took the scan-chain neighbour with the far loads, and hold fell to +0.039 ns at slow. r15's rounds 2 and 3 did not move hold (+0.146 / +0.137 / +0.085 ns before and after), but a load split that leaves near loads on the driver has not been written or tried.
