@@ -131,7 +131,7 @@ Own checks
 Views
 -----
 
-`make views` (18:54 to 19:08) built all six kinds from r15's eco database and the sign-off run's parasitics, and the views check passed: every view names the RTL's 281 ports with their directions (the SDCs 280 and 278, without the clock-only ports), the LEF outline is the database's 1660.320 x 2491.020 um, and the slow models' arcs lie within 1.90 ps of flat timing (304 setup, 298 hold and 242 clock-to-output arcs in func; 304, 304 and 242 in shift; 5 ps allowed).
+`make views` (18:54 to 19:08) built all six kinds from r15's eco database and the sign-off run's parasitics, and the views check passed: every view names the RTL's 281 ports with their directions (the func and shift SDCs name 280 and 278 of them, each in the RTL and on the right direction), the LEF outline is the database's 1660.320 x 2491.020 um, and the slow models' arcs lie within 1.90 ps of flat timing (304 setup, 298 hold and 242 clock-to-output arcs in func; 304, 304 and 242 in shift; 5 ps allowed).
 
 What remains
 ------------
