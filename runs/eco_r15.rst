@@ -11,7 +11,7 @@ The net was not among the nets that r14's ECO stage changed (its touched-net lis
 The fix (commit 557207b)
 ------------------------
 
-- Both rounds take every pin at 90% of its slew or capacitance limit or more, at any of the three corners, on the extracted values (flow/eco_buffers.tcl, read from a `report_check_types -max_count` list of every pin with a limit; a line that does not parse stops the session). A macro pin gets a sg13g2_buf_4 just outside the macro, the weak driver of any other such pin a sg13g2_buf_8 beside it, as before.
+- Both rounds take every pin at 90% of its slew or capacitance limit or more, at any of the three corners, on the extracted values (flow/eco_buffers.tcl, read from a `report_check_types -max_count` list of every pin with a limit; a line that does not parse stops the round). A macro pin gets a sg13g2_buf_4 just outside the macro, the weak driver of any other such pin a sg13g2_buf_8 beside it, as before.
 - Further rounds (flow/eco_margin.tcl, ECO_MARGIN_ROUNDS = 2 3 in flow/flow.mk) read the eco layout with its own extraction, buffer the pins at that share, repair the setup and hold that the buffers change (setup margin 0, hold margin 0.05 ns), legalize with every other cell locked, and route, fill and stream the eco variant again. A round that finds no pin at the share writes nothing, and the rounds stop.
 
 Run r14m: a further round alone on r14's eco layout
@@ -19,11 +19,11 @@ Run r14m: a further round alone on r14's eco layout
 
 flow/eco_margin.tcl, flow/eco_route.tcl, flow/rename_nets.tcl and flow/eco_report.tcl of commit 557207b on a copy of r14's eco variant in a scratch work folder, with 3 threads beside other runs. No sign-off run was made of it.
 
-- 31 pins at 90% or more of a limit (capacitance at the read-capture flops of the history, calibration and pipe SRAMs, and at five SRAM pins); 5 SRAM pins and 21 drivers buffered; no setup or hold repair was needed in the session; legalization moved one buffer 104.6 um; 52 nets lost their wires.
+- 31 pins at 90% or more of a limit (capacitance at the read-capture flops of the history, calibration and pipe SRAMs, and at five SRAM pins); 5 SRAM pins and 21 drivers buffered; no setup or hold repair was needed in the round; legalization moved one buffer 104.6 um; 52 nets lost their wires.
 - The route took 38 min at 3 threads (941 violations after its first pass, 0 at the end), one antenna round 38 min more.
 - After, on its own extraction (slow / typical / fast): setup +0.093 / +2.388 / +3.153 ns, hold +0.039 / +0.058 / +0.055 ns, no slew or capacitance miss (r14: one capacitance pin, hold +0.160 / +0.145 / +0.087 ns).
 
-The capacitance pin was mended, and hold fell by up to 0.12 ns at slow: a sg13g2_buf_8 beside the driver takes every load of its net, the scan-chain neighbour too, whose path then runs faster than in the session's estimate. The session's placement estimate of the new nets saw +0.081 ns at slow. This hold cost is a weakness of the rule, which buffers the whole net rather than its far loads; it is not addressed yet.
+The capacitance pin was mended, and hold fell by up to 0.12 ns at slow. The worst hold endpoints after the round (its own report at slow) are u_pipe_0.u_phase_1/u_macro/A_DIN[33] and u_pipe_0.u_phase_0/u_macro/A_DIN[33] at +0.04 and +0.07 ns, whose driver u_pipe_0.access_wdata[33]/Q is one of the 21 that got a sg13g2_buf_8. The buffer drives the SRAM data pins with a sharper slew and less delay, and the macro's hold time grows as its input slew falls; the round's placement estimate of the new nets saw +0.081 ns at slow and added no hold cell. This is a weakness of the rule, which puts a strong buffer in front of every load of a net, SRAM data pins included; it is not addressed yet.
 
 Run r15: the ECO stage of 557207b on r14's layout
 ------------------------------------------------
@@ -138,4 +138,4 @@ What remains
 
 - r15 kept r14's base variant, so it is not the fresh-clone release run that the ECO change still needs; release 1.0 stays r14.
 - The further rounds cost 77 minutes, and round 3 ran for one pin at 90.2% of its limit.
-- In r14m the rule's buffer beside a driver took the scan-chain neighbour with the far loads, and hold fell to +0.039 ns at slow. r15's rounds 2 and 3 did not move hold (+0.146 / +0.137 / +0.085 ns before and after), but a load split that leaves near loads on the driver has not been written or tried.
+- In r14m a strong buffer in front of SRAM data pins took their hold down to +0.04 ns at slow. r15's rounds 2 and 3 did not move hold (+0.146 / +0.137 / +0.085 ns before and after), but a rule that keeps SRAM data pins behind a weaker stage, or leaves hold repair to judge them on the extracted route, has not been written or tried.
