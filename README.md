@@ -11,7 +11,7 @@ Routed block of the release run r14 after its ECO stage (cells coloured by unit,
 Release 1.0 is commit c3465fa, built by run r14 (runs/release_r14.rst), with the annotated tag v1.0 on that commit. It is not signed off: its `make signoff` from a fresh clone ended SIGNOFF FAIL with 28 checks passed, failed on electrical and open on sdc.
 
 - Signed off by the sign-off command in r14: setup, hold, recovery and removal in modes func and shift at the slow, typical and fast corners on the extracted layout (worst setup +0.097 ns and recovery +0.071 ns at func slow, worst hold +0.087 ns at func fast), clock slew and port skew, slew and fanout, DRC (main rules), LVS, antennas, routing, IR drop, power, placement, the outline goal, crossings, equivalence, the bench, coverage, mutants and the gate-level simulation.
-- Failed: electrical, on one pin. u_history.read_data[144]/Q drives 311.8 fF at slow against 300 fF in both modes. The ECO stage did not see it before its change, and its own figures after the route show it. It has stood in signoff/pending since the run, and a run of the electrical group alone on r14's database with that list (`--only electrical`) ended OPEN on it.
+- Failed: electrical, on one pin. u_history.read_data[144]/Q drives 311.8 fF at slow against 300 fF in both modes. The ECO stage did not see it before its change, and its own figures after the route show it. A run of the electrical group alone on r14's database with a pending row for it (`--only electrical`) ended OPEN on it. The row was taken off signoff/pending once r15's further ECO rounds left no pin over its limit.
 - Open: sdc, on a gap in the specification's limits. They budget the scan ports in shift mode only, while func mode needs port delays on them, so no [[timing.port]] covers scan_in and scan_out in func.
 - The hand-off views of r14 (`make views`) passed their own check: every view names the RTL's ports, the abstract's outline is the database's, and the slow models' arcs lie within 1.9 ps of flat timing (doc/integration.rst).
 - The project's own checks in r14: clk_smp skew 0.581 ns and insertion 2.612 ns (both met, at every corner and in both modes), the hold buffers at 2.64% (met), the SRAM registers and paths, the scan chains, the floorplan and the four-state simulations pass. The SRAM clock lead is missed at three history macros (0.099 to 0.190 ns against 0.2 ns) and is pending.
