@@ -139,3 +139,50 @@ What remains
 - r15 kept r14's base variant, so it is not the fresh-clone release run that the ECO change still needs; release 1.0 stays r14.
 - The further rounds cost 77 minutes, and round 3 ran for one pin at 90.2% of its limit.
 - In r14m a strong buffer in front of SRAM data pins took their hold down to +0.04 ns at slow. r15's rounds 2 and 3 did not move hold (+0.146 / +0.137 / +0.085 ns before and after), but a rule that keeps SRAM data pins behind a weaker stage, or leaves hold repair to judge them on the extracted route, has not been written or tried.
+
+Report excerpts
+---------------
+
+Worst setup and hold path of each mode and corner (sign-off's slack group, r15):
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C       0.095229 ns (at least 0), u_pipe_1.u_correct/capture_position[0]$_DFFE_PN0P_/Q to u_pipe_1.u_correct/offset_diff[13]$_DFFE_PN0P_/D
+   hold/func/slow_1p08V_125C        0.14578 ns (at least 0), u_ingress/word[15]$_DFF_P_/Q to u_hist_2/u_macro/A_DIN[31]
+   setup/func/typ_1p20V_25C         2.4227 ns (at least 0), rec_ready to u_fifo/rec_data[2]$_DFFE_PN0P_/D
+   hold/func/typ_1p20V_25C          0.13694 ns (at least 0), u_ingress/word[15]$_DFF_P_/Q to u_hist_2/u_macro/A_DIN[31]
+   setup/func/fast_1p32V_m40C       3.4206 ns (at least 0), scan_in[4] to u_fifo/discard_count[5]$_DFFE_PN0P_/SCD
+   hold/func/fast_1p32V_m40C        0.084652 ns (at least 0), u_ingress/word[19]$_DFF_P_/Q to u_hist_3/u_macro/A_DIN[3]
+   setup/shift/slow_1p08V_125C      16.595 ns (at least 0), scan_lockup_7_0/Q to u_ingress/word[4]$_DFF_P_/SCD
+   hold/shift/slow_1p08V_125C       0.26633 ns (at least 0), scan_in[7] to u_rst_p.stage[0]$_DFF_P_/SCD
+   setup/shift/typ_1p20V_25C        17.467 ns (at least 0), scan_lockup_7_0/Q to u_ingress/word[4]$_DFF_P_/SCD
+   hold/shift/typ_1p20V_25C         0.18519 ns (at least 0), scan_in[7] to u_rst_p.stage[0]$_DFF_P_/SCD
+   setup/shift/fast_1p32V_m40C      17.974 ns (at least 0), scan_lockup_7_0/Q to u_ingress/word[4]$_DFF_P_/SCD
+   hold/shift/fast_1p32V_m40C       0.1085 ns (at least 0), u_bridge.answer_rdata[25]$_DFFE_PN0P_/Q to u_bridge.prdata[25]$_DFFE_PN0P_/D
+
+Clock report (flow/clock_report.tcl, r15, on the sign-off run's extraction):
+
+.. code-block:: text
+
+   CLOCK TREES, worst of modes func and shift at corners slow, typ, fast
+     tree        skew at          insertion at           latest sink
+     clk_smp    0.577 func slow       2.605 shift slow   u_pipe_0.u_correct/capture_coeff\[21\]$_DFFE_PN0P_/CLK
+     clk_sys    0.077 func fast       2.687 shift slow   u_fifo/rec_data\[55\]$_DFFE_PN0P_/CLK
+     pclk       0.015 func slow       2.746 shift slow   u_bridge.held_wdata\[12\]$_DFFE_PP_/CLK
+   SRAM CLOCK LEAD, mode func, corner slow
+     tree     pin                                   arrival    flops     lead  within 0.2 to 0.4 ns
+     clk_smp  u_cal/u_macro/A_CLK                     2.012    2.277    0.265  yes
+     clk_smp  u_hist_0/u_macro/A_CLK                  2.005    2.277    0.272  yes
+     clk_smp  u_hist_0/u_macro/B_CLK                  2.006    2.277    0.271  yes
+     clk_smp  u_hist_1/u_macro/A_CLK                  1.994    2.277    0.283  yes
+     clk_smp  u_hist_1/u_macro/B_CLK                  1.994    2.277    0.283  yes
+     clk_smp  u_hist_2/u_macro/A_CLK                  2.181    2.277    0.096  no
+     clk_smp  u_hist_2/u_macro/B_CLK                  2.181    2.277    0.096  no
+     clk_smp  u_hist_3/u_macro/A_CLK                  2.094    2.277    0.183  no
+     clk_smp  u_hist_3/u_macro/B_CLK                  2.094    2.277    0.183  no
+     clk_smp  u_hist_4/u_macro/A_CLK                  2.101    2.277    0.176  no
+     clk_smp  u_hist_4/u_macro/B_CLK                  2.101    2.277    0.176  no
+     clk_smp  u_pipe_0.u_phase_0/u_macro/A_CLK        1.978    2.277    0.299  yes
+     clk_smp  u_pipe_0.u_phase_1/u_macro/A_CLK        1.997    2.277    0.279  yes
+     clk_smp  u_pipe_1.u_phase_0/u_macro/A_CLK        2.041    2.277    0.236  yes
+     clk_smp  u_pipe_1.u_phase_1/u_macro/A_CLK        1.943    2.277    0.334  yes
