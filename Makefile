@@ -49,7 +49,9 @@ ci: check mutants coverage xsim xsim-bad claims-bad early floorcheck floorcheck-
 # SIGN-OFF
 # The whole layout to GDS through the ECO stage, every check of the sign-off command in both modes
 # at every corner, and then the project's own measurements on the same
-# database. The command's verdict is kept so that the own checks still run.
+# database, and the hand-off views with their check (flow/views.mk), written
+# beside the own checks. The command's verdict is kept so that the own checks
+# and the views still run.
 # The database that sign-off reads: the ECO stage's repair of the routed
 # base variant on its extracted parasitics (flow/flow.mk)
 FINAL_VARIANT = eco
@@ -60,11 +62,15 @@ SIGNOFF_FLAGS ?=
 signoff: eco
 	@mkdir -p build
 	-$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > build/signoff.status
-	-$(MAKE) --no-print-directory own-checks; echo $$? > build/own_checks.status
-	-$(MAKE) --no-print-directory own-checks-bad; echo $$? > build/own_checks_bad.status
+	@rm -f build/own_checks.status build/own_checks_bad.status build/views.status
+	-( $(MAKE) --no-print-directory -j 1 views > build/views.log 2>&1; echo $$? > build/views.status ) & \
+	  $(MAKE) --no-print-directory -j 1 own-checks; echo $$? > build/own_checks.status; \
+	  $(MAKE) --no-print-directory -j 1 own-checks-bad; echo $$? > build/own_checks_bad.status; \
+	  wait; echo "VIEWS (build/views.log)"; tail -n 14 build/views.log
 	@status=$$(cat build/signoff.status); test "$$status" = 0 || { echo "signoff: the command exited $$status"; exit 1; }
 	@test "$$(cat build/own_checks.status)" = 0 || { echo "signoff: own checks failed"; exit 1; }
 	@test "$$(cat build/own_checks_bad.status)" = 0 || { echo "signoff: own checks passed a bad input"; exit 1; }
+	@test "$$(cat build/views.status 2>/dev/null)" = 0 || { echo "signoff: the hand-off views or their check failed"; exit 1; }
 
 # OWN CHECKS
 # Every check runs, also after one has failed. Each leaves its log and exit
