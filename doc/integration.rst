@@ -309,7 +309,7 @@ The SRAMs' timing comes from the kit's Liberty at every corner, so the timing fi
 Views
 -----
 
-`make views` builds the views of a routed database into build/views. VIEWS_ODB, VIEWS_GDS, VIEWS_SPEF_DIR and VIEWS_OUT name another database, its GDS, its extraction and the output folder. By default these are the final database of the flow, the GDS beside it and the sign-off run's extraction.
+`make views` builds the views of a routed database into build/views; `make signoff` runs it after the sign-off command, beside the own checks, and fails when the views or their check fail. VIEWS_ODB, VIEWS_GDS, VIEWS_SPEF_DIR and VIEWS_OUT name another database, its GDS, its extraction and the output folder. By default these are the final database of the flow, the GDS beside it and the sign-off run's extraction.
 
 .. list-table::
    :header-rows: 1

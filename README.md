@@ -79,7 +79,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff` on lock, design, bench, mutants and coverage, the four-state reset simulation and its bad-input case, the bench with the claim checkers of the mutant survivors and their bad states (`make claims-bad`), takes the flow through placement, runs `signoff --early` on the placed database, and checks the placed floorplan against its targets and that check against a broken floorplan. It took 16 minutes on a clean clone of commit 79be982 with an empty HOME, beside a layout run.
 
-`make signoff` builds everything to GDS (synthesis, floorplan, placement, tree, global and detailed route, fill, final report, GDS), repairs the routed database on its extracted parasitics in the ECO stage (`make eco`: buffers at every pin that stands at 90% of its slew or capacitance limit or more, and repair, in a session of three corners, then a session for each sign-off mode at the fast corner for the hold of port paths, an incremental route, antenna rounds, fill and a new GDS, written as the flow variant eco; then up to two further rounds, flow/eco_margin.tcl, each run only while the eco layout's own extraction shows a pin at that share, since every detailed route also reroutes nets that the round did not touch), runs `signoff run signoff/suining_tpi.toml` (every check, both modes, every corner), and then the project's own checks on the same database (`make own-checks`): the clock report of each tree in both modes at the slow, typical and fast corners with the sign-off run's extracted parasitics, by sink class and with the SRAM clock leads, the hold-buffer split, the scan chain trace, the SRAM paths, the floorplan, outline and pin check, the scan shift simulation through every chain (and its bad-input case), and the four-state simulations. Each own check ends with a PASS or FAIL line and fails the target on a miss unless its key stands in signoff/pending, and `make own-checks-bad` shows the clock, hold and SRAM checks failing on broken copies of the database. In the release run r14 the layout took 2 hours 11 minutes on 8 threads, the ECO stage 81 minutes and the sign-off run 38 minutes. In r15 the ECO stage took 158 minutes, 81 for its first round and 77 for the two further rounds, each with its own detailed route. Each stage reruns only when the content of its inputs changes. Sign-off and the own checks read the eco variant. `make views` builds the hand-off views into build/views and checks them (doc/integration.rst). Other targets: `make model` regenerates the committed test data and runs the model's self-check, `make place` runs the flow through placement with repair, and `make flow-report` prints the placed timing and size.
+`make signoff` builds everything to GDS (synthesis, floorplan, placement, tree, global and detailed route, fill, final report, GDS), repairs the routed database on its extracted parasitics in the ECO stage (`make eco`: buffers at every pin that stands at 90% of its slew or capacitance limit or more, and repair, in a session of three corners, then a session for each sign-off mode at the fast corner for the hold of port paths, an incremental route, antenna rounds, fill and a new GDS, written as the flow variant eco; then up to two further rounds, flow/eco_margin.tcl, each run only while the eco layout's own extraction shows a pin at that share, since every detailed route also reroutes nets that the round did not touch), runs `signoff run signoff/suining_tpi.toml` (every check, both modes, every corner), and then the project's own checks on the same database (`make own-checks`): the clock report of each tree in both modes at the slow, typical and fast corners with the sign-off run's extracted parasitics, by sink class and with the SRAM clock leads, the hold-buffer split, the scan chain trace, the SRAM paths, the floorplan, outline and pin check, the scan shift simulation through every chain (and its bad-input case), and the four-state simulations; beside the own checks it writes the hand-off views and runs their check (`make views`, log in build/views.log), and the target fails when they fail. Each own check ends with a PASS or FAIL line and fails the target on a miss unless its key stands in signoff/pending, and `make own-checks-bad` shows the clock, hold and SRAM checks failing on broken copies of the database. In the release run r14 the layout took 2 hours 11 minutes on 8 threads, the ECO stage 81 minutes and the sign-off run 38 minutes. In r15 the ECO stage took 158 minutes, 81 for its first round and 77 for the two further rounds, each with its own detailed route. Each stage reruns only when the content of its inputs changes. Sign-off and the own checks read the eco variant. `make views` alone builds the hand-off views into build/views and checks them (doc/integration.rst). Other targets: `make model` regenerates the committed test data and runs the model's self-check, `make place` runs the flow through placement with repair, and `make flow-report` prints the placed timing and size.
 
 Flat timing across a hierarchy does not apply: the block is one flat layout with no hardened partition, so the sign-off command's own timing is the block's flat timing.
 
