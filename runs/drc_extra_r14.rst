@@ -9,6 +9,8 @@ Sign-off runs the kit's main DRC rules only (``[decks] extra_rules = false`` in 
             note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
             note: density was not checked
 
-The command ran 862 KLayout rules (the main ones and the extra ones, split over six decks) and found no violation. The GDS held every shape and cell of r14's eco database (gds/wires, gds/cells). It took 2 hours 48 minutes with six threads; the longest deck ran 2 hours 38 minutes.
+The command ran 862 KLayout rules (the main ones and the extra ones, split over six decks) and found no violation. The items gds/wires and gds/cells passed (which files they read is taken up below). It took 2 hours 48 minutes with six threads; the longest deck ran 2 hours 38 minutes.
 
-Not checked: the inside of the SRAM macros (the kit's black boxes) and density, which the block leaves to the chip's fill. The GDS of run r15 (runs/eco_r15.rst), whose ECO stage differs from r14's (more buffers in its first round, and two further rounds), has had the main rules only.
+The command copies the GDS that it checks into its output folder when it starts (drc/checked.gds, 183,996,800 bytes, at 15:30). The ECO stage of run r15 ran in the same checkout and build folder from 15:23 and wrote its first eco GDS at about 16:44, so the report's input hashes, taken when the run ended at 18:14, name r15's GDS and database (SHA-256 44082c45b3705fe1...), not r14's. The rule decks read the copy of 15:30, which is r14's GDS: the copy that the same command made of r15's GDS (runs/drc_extra_r15.rst) is 184,197,298 bytes and differs from it. When the command ran gds/wires and gds/cells against the database has not been read, so for r14 those two items are not counted as checked.
+
+Not checked: the inside of the SRAM macros (the kit's black boxes) and density, which the block leaves to the chip's fill. The GDS of run r15 (runs/eco_r15.rst), whose ECO stage differs from r14's, was checked with the extra rules afterwards (runs/drc_extra_r15.rst).
