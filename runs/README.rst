@@ -150,6 +150,24 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - main rules clean
      - 1.263 mm2
      - eco_r15.rst
+   * - r16
+     - release run from a fresh clone of 25adca3, ended in its detailed route when the machine's processes were stopped
+     - not reached
+     - not reached
+     - not reached
+     - 0 (global route)
+     - not run
+     - not recorded
+     - release_r17.rst
+   * - r17
+     - release run from a fresh clone of c4856f1: GDS, ECO stage (three rounds), sign-off, own checks, views; the same databases as r14's layout and r15's ECO stage
+     - extracted: +0.095 ns func slow (recovery +0.089 ns), every mode and corner met
+     - 0.00 ns
+     - +0.085 ns func fast, every mode and corner met
+     - 0 (global route), 0 router violations, 0 antenna nets
+     - main rules clean; extra rules clean on the same GDS (r15)
+     - 1.263 mm2
+     - release_r17.rst
 
 The trial runs past placement (c1 to c3 for the clock trees, g1 to g3 for global route) are on the placement of r5 and have their own record, cts_trial.rst. The best of them, c3, reached setup -0.156 ns (TNS -0.67 ns) and hold +0.050 ns after the tree, with hold buffers at 1.88% of the cell area, and a quick global route of it overflowed 916 times.
 
