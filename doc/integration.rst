@@ -3,7 +3,7 @@ Suining-TPI integration notes
 
 Suining-TPI is placed four times on the acquisition ASIC, once for each channel. Every copy is the same hard block, one flat layout in IHP SG13G2 with ten SRAM macros, its signals on Metal1 to Metal5 and its supply pins on TopMetal1. These notes give what the chip must provide around each copy and what the block's views assume of it. The ports and registers are specified in the interface specification and the structure in the plan.
 
-The figures here come from run r14, the release run of release 1.0 (runs/release_r14.rst), whose views passed their own check. The block is not signed off: sign-off failed on one capacitance pin and is open on a gap in the specification's limits for the func-mode scan port budgets (see the README). Where a figure was measured on an earlier run only, its row names that run. Each table names its run in a column or in the line above it.
+The figures here come from run r17, the release run of release 1.1 (runs/release_r17.rst), whose views passed their own check. The block is not signed off: sign-off is open on a gap in the specification's limits for the func-mode scan port budgets, and the SRAM clock lead of three history macros is missed (see the README). Where a figure was measured on an earlier run only, its row names that run. Each table names its run in a column or in the line above it.
 
 Outline and placement
 ---------------------
@@ -16,19 +16,19 @@ Outline and placement
      - run
    * - outline (die)
      - 1660.32 x 2491.02 um, 4.136 mm2, origin at the south-west corner
-     - r14
+     - r17
    * - core
      - 1640.16 x 2460.78 um, 10.08 um inside the outline on the west and east edges and 15.12 um on the north and south edges
-     - r14
+     - r17
    * - standard cells
-     - 1.262 mm2 (sign-off's cell area), 69,311 placed cells
-     - r14
+     - 1.263 mm2 (sign-off's cell area), 69,376 placed cells
+     - r17
    * - SRAM macros
      - ten, 1.130 mm2, in one column along the east core edge
-     - r14
+     - r17
    * - hold buffers
-     - 2,038 cells, 33,280 um2, 2.64% of the 1.262 mm2 of standard cells (macro pins 0.35%, sample port 0.42%, scan chains 1.16%, domain crossings 0.01%, other 0.71%), against 8%
-     - r14, flow/hold_report.tcl on the handed-over database
+     - 2,041 cells, 33,329 um2, 2.64% of the 1.263 mm2 of standard cells (macro pins 0.35%, sample port 0.42%, scan chains 1.15%, domain crossings 0.01%, other 0.71%), against 8%
+     - r17, flow/hold_report.tcl on the handed-over database
 
 The block may be placed in R0, MX, MY or R180, and the abstract says so with SYMMETRY X Y. A rotation by 90 degrees is not allowed, since it would turn the TopMetal1 straps east to west, parallel to the chip's TopMetal2 straps, and leave the block without feed points. Mirroring changes the pin edges as follows:
 
@@ -49,7 +49,7 @@ Keep-out
 Pins
 ----
 
-Every signal pin is a rectangle of 1.0 um (into the block) by 0.3 um at the outline. The coordinates are pin centres in the block's own frame (R0), from run r14 (abstract of the final database); the abstract of r13 has the same pins and straps.
+Every signal pin is a rectangle of 1.0 um (into the block) by 0.3 um at the outline. The coordinates are pin centres in the block's own frame (R0), from run r17 (abstract of the final database); the abstracts of r13 and r14 have the same pins and straps.
 
 .. list-table::
    :header-rows: 1
@@ -129,14 +129,14 @@ The block's supply pins are its TopMetal1 straps. They are 4 um wide and run nor
      - 17
      - 35.08, then every 100 um to 1635.08
      - 14.90 to 2476.53
-     - r14
+     - r17
    * - VSS
      - 16
      - 85.08, then every 100 um to 1585.08
      - 14.49 to 2476.12
-     - r14
+     - r17
 
-The chip feeds the block where its TopMetal2 straps cross the block's straps of the same net. The IR analysis assumes that the chip's TopMetal2 straps run east to west with one strap of each net every 200 um, VDD 50 um and VSS 150 um above the block's south edge, so that every TopMetal1 strap is fed every 200 um along its length. That gives 221 feed points on VDD and 192 on VSS (run r14), written by flow/power_sources.py into signoff/power_sources.toml. For a copy placed in MX or R180 the same feed points are reached with the chip's VDD straps 41.02 um and its VSS straps 141.02 um above the copy's lower edge, and then every 200 um.
+The chip feeds the block where its TopMetal2 straps cross the block's straps of the same net. The IR analysis assumes that the chip's TopMetal2 straps run east to west with one strap of each net every 200 um, VDD 50 um and VSS 150 um above the block's south edge, so that every TopMetal1 strap is fed every 200 um along its length. That gives 221 feed points on VDD and 192 on VSS (run r17), written by flow/power_sources.py into signoff/power_sources.toml. For a copy placed in MX or R180 the same feed points are reached with the chip's VDD straps 41.02 um and its VSS straps 141.02 um above the copy's lower edge, and then every 200 um.
 
 The block's share of the static IR budget is 3% of the supply on each rail, counted from those feed points with ideal supplies there. The drop in the chip's grid down to the feed points comes on top of the block's own, so the chip's budget must hold the sum.
 
@@ -148,10 +148,10 @@ The block's share of the static IR budget is 3% of the supply on each rail, coun
      - run
    * - power of one copy
      - 87.0 mW (internal 66.1 mW, switching 20.9 mW, leakage 0.02 mW, of which the clock trees take 53.2 mW and the SRAMs 8.2 mW)
-     - r14, signoff power
+     - r17, signoff power
    * - static drop at that power
-     - VDD 0.30% (3.64 mV), VSS 0.30% (3.64 mV), limit 3% each
-     - r14, signoff ir
+     - VDD 0.30% (3.64 mV), VSS 0.31% (3.68 mV), limit 3% each
+     - r17, signoff ir
 
 The power figure is the bench's test=workload run on the final netlist with extracted parasitics, in mode func at the typical corner (1.2 V, 25 C). It qualifies one crossing every four clk_smp clocks, and clk_smp, clk_sys and pclk run at 8.333, 10 and 20 ns. Activity comes from a simulation without cell delays, so glitch power is left out. Four copies draw about 348 mW.
 
@@ -176,31 +176,31 @@ The views count every arc from the clock edge at the block's pin and take it to 
    * - clk_smp
      - west
      - 8.333
-     - 2.147 / 1.380 / 0.950
-     - 1.908 to 2.490
-     - r14, views and clock report
+     - 2.145 / 1.379 / 0.950
+     - 1.905 to 2.482
+     - r17, views and clock report
    * - clk_sys
      - west
      - 10.0
      - 1.056 / 0.663 / 0.443
      - 1.094 to 1.164
-     - r14, views and clock report
+     - r17, views and clock report
    * - pclk
      - north
      - 20.0
-     - 0.829 / 0.519 / 0.347
+     - 0.828 / 0.519 / 0.347
      - 0.885 to 0.901
-     - r14, views and clock report
+     - r17, views and clock report
    * - scan_clk (shift mode)
      - west
      - 40.0
-     - 2.271 / not built / 0.989
-     - 2.031 to 2.747
-     - r14, views and clock report
+     - 2.269 / not built / 0.988
+     - 2.028 to 2.746
+     - r17, views and clock report
 
-The sample port counts from the clk_smp pin, since the deserializer launches each word on the edge that it forwards with it. Every other port budget counts from the mean arrival, so the chip's registers at the far end of the candidate, qualify, record and APB ports must be clocked at that time. The chip's tree must therefore reach the block's clock pin earlier than those registers by the block's mean arrival, for example by 2.147 ns for clk_smp at slow. The insertion arcs of the models give a tree builder that latency for the pin.
+The sample port counts from the clk_smp pin, since the deserializer launches each word on the edge that it forwards with it. Every other port budget counts from the mean arrival, so the chip's registers at the far end of the candidate, qualify, record and APB ports must be clocked at that time. The chip's tree must therefore reach the block's clock pin earlier than those registers by the block's mean arrival, for example by 2.145 ns for clk_smp at slow. The insertion arcs of the models give a tree builder that latency for the pin.
 
-The sign-off constraints drove each clock pin from an sg13g2_buf_8, which puts clk_smp's mean arrival 23 ps later at slow than the views do (2.170 ns in the sign-off run against 2.147 ns, run r14).
+The sign-off constraints drove each clock pin from an sg13g2_buf_8, which puts clk_smp's mean arrival 23 ps later at slow than the views do (2.168 ns in the sign-off run against 2.145 ns, run r17).
 
 Port budgets
 ------------
@@ -213,7 +213,7 @@ The budgets are those of the interface specification, as the sign-off constraint
    * - ports
      - clock
      - budget (ns)
-     - delay at the pin, min / max (ns), run r14
+     - delay at the pin, min / max (ns), run r17
    * - smp_valid, smp_data (in)
      - clk_smp
      - 0.4 min and 3.8 max after the edge at the pin
@@ -221,11 +221,11 @@ The budgets are those of the interface specification, as the sign-off constraint
    * - qual_* (in), and scan_in in func mode
      - clk_smp
      - 0 min and 3.3 max after the mean arrival
-     - 2.147 / 4.250
+     - 2.145 / 4.250
    * - cand_* (out), and scan_out in func mode
      - clk_smp
      - output delay 0 min and 4.2 max from the mean arrival
-     - -0.950 / 2.053
+     - -0.950 / 2.055
    * - rec_ready (in)
      - clk_sys
      - 0 min and 4.0 max after the mean arrival
@@ -237,15 +237,15 @@ The budgets are those of the interface specification, as the sign-off constraint
    * - psel, penable, pwrite, paddr, pwdata (in)
      - pclk
      - 0 min and 8.0 max after the mean arrival
-     - 0.829 / 8.347
+     - 0.828 / 8.347
    * - prdata, pready, pslverr (out)
      - pclk
      - output delay 0 min and 8.0 max from the mean arrival
-     - -0.347 / 7.171
+     - -0.347 / 7.172
    * - every port in shift mode
      - scan_clk
      - 0 min and 10.0 max from the mean arrival, in and out
-     - in 2.271 / 10.989, out -0.989 / 7.729
+     - in 2.269 / 10.988, out -0.988 / 7.731
 
 Inputs are driven by sg13g2_buf_2 and outputs carry 20 fF in the sign-off constraints, and the views' SDC keeps both. Its clock pins have no driving cell, as described above.
 
@@ -276,13 +276,13 @@ test_mode must be 0 in functional operation, and scan_en with it. In test mode s
      - run
    * - chains
      - eight, scan_in[i] to scan_out[i]
-     - r14
+     - r17
    * - chain lengths
      - 1,105 flops (chains 0 to 2) and 1,106 flops (chains 3 to 7), 8,845 in all
-     - r14, flow/scan_trace.tcl and make scan-sim
+     - r17, flow/scan_trace.tcl and make scan-sim
    * - lockup latches
      - 6 sg13g2_dllrq_1, where a chain passes from one clock tree to another (chains 0 to 4 from clk_sys to clk_smp, chain 7 from pclk to clk_smp)
-     - r14
+     - r17
    * - shift clock
      - scan_clk, 40 ns period (25 MHz), setup uncertainty 1.2 ns
      - constraints
@@ -291,9 +291,9 @@ test_mode must be 0 in functional operation, and scan_en with it. In test mode s
      - constraints
    * - shift simulation
      - every chain shifts random, alternating and all-ones patterns on the final database
-     - r14, make scan-sim
+     - r17, make scan-sim
 
-In run r11 the APB outputs changed up to 0.85 ns earlier in shift mode than their 0 ns hold budget allows, because the pclk tree reached its registers 1.4 ns before the scan_clk mean arrival that the budget counts from. From run r13 on, scan_clk reaches the clk_sys and pclk trees through buffer legs that bring them to the clk_smp tree's mean arrival, and the outputs meet their shift-mode hold at every corner. The APB inputs missed hold in shift mode by up to 0.134 ns at slow in r13 before its ECO stage. In r14 every port meets hold in shift mode at every corner (+0.112 ns or more).
+In run r11 the APB outputs changed up to 0.85 ns earlier in shift mode than their 0 ns hold budget allows, because the pclk tree reached its registers 1.4 ns before the scan_clk mean arrival that the budget counts from. From run r13 on, scan_clk reaches the clk_sys and pclk trees through buffer legs that bring them to the clk_smp tree's mean arrival, and the outputs meet their shift-mode hold at every corner. The APB inputs missed hold in shift mode by up to 0.134 ns at slow in r13 before its ECO stage. In r17 every path meets hold in shift mode at every corner (+0.109 ns or more), the ports included.
 
 Estimates
 ---------
@@ -323,24 +323,24 @@ Views
    * - suining_tpi_func_{slow,typ,fast}.lib, suining_tpi_shift_{slow,fast}.lib
      - timing models of modes func and shift, with VDD and VSS as pg_pins
    * - suining_tpi.v
-     - flat netlist of the final database without fill, with the SRAMs under the kit's cell names and the 350 antenna diodes kept
+     - flat netlist of the final database without fill, with the SRAMs under the kit's cell names and its 371 antenna diodes kept (run r17)
    * - suining_tpi_{slow,typ,fast}.spef
      - copies of the sign-off run's extraction, one extraction with the capacitance scaled by 1.12 at slow and 0.88 at fast
    * - suining_tpi_func.sdc, suining_tpi_shift.sdc
      - constraints of each mode at the block's pins, without the sign-off command's SDC procedures
 
-The netlist, the SPEF and the SDC serve flat timing of the chip. Read as they are into OpenSTA with the kit's slow Liberty files, the netlist, the slow SPEF and the func SDC gave the worst setup and hold slack that sign-off found in mode func at slow in run r11 (-0.439 and -0.471 ns). That comparison was not repeated on r14.
+The netlist, the SPEF and the SDC serve flat timing of the chip. Read as they are into OpenSTA with the kit's slow Liberty files, the netlist, the slow SPEF and the func SDC gave the worst setup and hold slack that sign-off found in mode func at slow in run r11 (-0.439 and -0.471 ns). That comparison was not repeated on r14 or r17.
 
 Each timing model is written in an OpenROAD session of its own, with the extraction of its corner and the sign-off constraints of its mode, since a session with several corners gives a fast model the slow corner's clock-to-output. The constraints there have no driving cell on the clock pins, because write_timing_model counts it into every arc.
 
 The models differ from sign-off's flat timing in ways that the chip must allow for:
 
-- They carry no OCV derate and no clock uncertainty. The views' SDC brings the uncertainty, but a setup or hold arc of the model is not derated at the chip. At slow, the flat figures with the 5% derate exceed the model's by up to 0.29 ns for input setup, 0.24 ns for input hold and 0.24 ns for clock-to-output in func mode, and by up to 0.55, 0.24 and 0.21 ns in shift mode (run r14). The chip must keep that margin at the block's ports.
+- They carry no OCV derate and no clock uncertainty. The views' SDC brings the uncertainty, but a setup or hold arc of the model is not derated at the chip. At slow, the flat figures with the 5% derate exceed the model's by up to 0.29 ns for input setup, 0.24 ns for input hold and 0.24 ns for clock-to-output in func mode, and by up to 0.55, 0.24 and 0.21 ns in shift mode (run r17). The chip must keep that margin at the block's ports.
 - Each input arc holds the delay of the sign-off driver, an sg13g2_buf_2, into the pin (about 20 ps at slow). With the chip's own driver counted at the chip, that delay is counted twice, which errs against hold.
 - With ideal clocks at the chip, OpenSTA takes the block's clock insertion out of its clock-to-output arcs, so the chip must be timed with propagated clocks.
 - An output pin's capacitance in a model is the block's own load on that pin, and the clock-to-output tables are read at that capacitance plus the chip's load, as OpenSTA does.
 - In shift mode rst_sys_n has a combinational arc to rec_valid through the test-mode reset bypass.
 
-`make views` ends with `make views-check`, which runs flow/views_check.py. It checks that every view names the ports of the RTL's top module with their directions (the GDS by its labels, which carry no direction), that the abstract's outline equals the database's die, and that the slow models' setup, hold and clock-to-output arcs agree with flat timing of the database at slow. The flat figures are measured in an OpenROAD session of the same kind as the model's, from the worst paths of each input as report_checks finds them and from the arrivals at each output. Like the model, they leave out the derate and the clock uncertainty. The tolerance is 5 ps on every arc. The flat timing leaves out the SDC's hold false paths between two clocks, since a model arc counts from the pin whatever clock launches the data there: in func mode scan_in is budgeted against clk_smp, and the first flops of chains 0 to 4 and 7 are on clk_sys and pclk. For run r14 the check compared 304 setup, 298 hold and 242 clock-to-output arcs in func mode and 304, 304 and 242 in shift mode, and the largest difference was 1.90 ps, on a clock-to-output arc.
+`make views` ends with `make views-check`, which runs flow/views_check.py. It checks that every view names the ports of the RTL's top module with their directions (the GDS by its labels, which carry no direction), that the abstract's outline equals the database's die, and that the slow models' setup, hold and clock-to-output arcs agree with flat timing of the database at slow. The flat figures are measured in an OpenROAD session of the same kind as the model's, from the worst paths of each input as report_checks finds them and from the arrivals at each output. Like the model, they leave out the derate and the clock uncertainty. The tolerance is 5 ps on every arc. The flat timing leaves out the SDC's hold false paths between two clocks, since a model arc counts from the pin whatever clock launches the data there: in func mode scan_in is budgeted against clk_smp, and the first flops of chains 0 to 4 and 7 are on clk_sys and pclk. For run r17 the check compared 304 setup, 298 hold and 242 clock-to-output arcs in func mode and 304, 304 and 242 in shift mode, and the largest difference was 1.90 ps, on a clock-to-output arc.
 
 `make views-check-bad` copies the views, takes pin rec_ready out of the abstract and expects the check to fail naming that pin.

@@ -155,7 +155,7 @@ Views
    PASS  suining_tpi_shift_slow.lib: 242 clock-to-output arcs within -1.90 ps of flat timing at slow (at most 5 ps); against the derated flat figures -0.213 to -0.154 ns
    views check: PASS
 
-Every view names the RTL's 281 ports with their directions (the GDS by its labels; the func and shift SDCs name 280 and 278 of them, each in the RTL and on the right direction), and the abstract's outline is the database's 1660.320 x 2491.020 um. The check's bad case (`make views-check-bad`) was not run on r17's views; it failed as intended on r14's.
+Every view names the RTL's 281 ports with their directions (the GDS by its labels; the func and shift SDCs name 280 and 278 of them, each in the RTL and on the right direction), and the abstract's outline is the database's 1660.320 x 2491.020 um. After the run, the check's bad case (`make views-check-bad`, a copy of r17's views whose abstract lacks rec_ready) failed as intended: "FAIL  suining_tpi.lef: lacks port rec_ready".
 
 What is open
 ------------
