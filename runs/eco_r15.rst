@@ -136,7 +136,7 @@ Views
 What remains
 ------------
 
-- r15 kept r14's base variant, so it is not the fresh-clone release run that the ECO change still needs; release 1.0 stays r14.
+- r15 kept r14's base variant, so it is not the fresh-clone release run that the ECO change still needed. That run is r17 (runs/release_r17.rst, release 1.1), whose databases equal r14's layout and r15's ECO result byte for byte.
 - The further rounds cost 77 minutes, and round 3 ran for one pin at 90.2% of its limit.
 - In r14m a strong buffer in front of SRAM data pins took their hold down to +0.04 ns at slow. r15's rounds 2 and 3 did not move hold (+0.146 / +0.137 / +0.085 ns before and after), but a rule that keeps SRAM data pins behind a weaker stage, or leaves hold repair to judge them on the extracted route, has not been written or tried.
 
