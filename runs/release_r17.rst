@@ -164,3 +164,60 @@ What is open
 - The SRAM clock lead misses its 0.2 ns low end at u_hist_2 (0.096 ns), u_hist_4 (0.176 ns) and u_hist_3 (0.183 ns) at slow, after three attempts, and stays in signoff/pending; the skew of 0.6 ns that counts the SRAM pins is met.
 - The hold cost of the limit-share rule at SRAM data pins (seen in the trial r14m, runs/eco_r15.rst) is not addressed; in r17 hold is +0.085 ns or more.
 - The OpenSTA comparison of the views' netlist, SPEF and SDC with sign-off's flat figures was made on r11 only.
+
+Report excerpts
+---------------
+
+Worst setup and hold path of each mode and corner (sign-off's slack group, r17):
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C       0.095229 ns (at least 0), u_pipe_1.u_correct/capture_position[0]$_DFFE_PN0P_/Q to u_pipe_1.u_correct/offset_diff[13]$_DFFE_PN0P_/D
+   hold/func/slow_1p08V_125C        0.14578 ns (at least 0), u_ingress/word[15]$_DFF_P_/Q to u_hist_2/u_macro/A_DIN[31]
+   setup/func/typ_1p20V_25C         2.4227 ns (at least 0), rec_ready to u_fifo/rec_data[2]$_DFFE_PN0P_/D
+   hold/func/typ_1p20V_25C          0.13694 ns (at least 0), u_ingress/word[15]$_DFF_P_/Q to u_hist_2/u_macro/A_DIN[31]
+   setup/func/fast_1p32V_m40C       3.4206 ns (at least 0), scan_in[4] to u_fifo/discard_count[5]$_DFFE_PN0P_/SCD
+   hold/func/fast_1p32V_m40C        0.084652 ns (at least 0), u_ingress/word[19]$_DFF_P_/Q to u_hist_3/u_macro/A_DIN[3]
+   setup/shift/slow_1p08V_125C      16.595 ns (at least 0), scan_lockup_7_0/Q to u_ingress/word[4]$_DFF_P_/SCD
+   hold/shift/slow_1p08V_125C       0.26633 ns (at least 0), scan_in[7] to u_rst_p.stage[0]$_DFF_P_/SCD
+   setup/shift/typ_1p20V_25C        17.467 ns (at least 0), scan_lockup_7_0/Q to u_ingress/word[4]$_DFF_P_/SCD
+   hold/shift/typ_1p20V_25C         0.18519 ns (at least 0), scan_in[7] to u_rst_p.stage[0]$_DFF_P_/SCD
+   setup/shift/fast_1p32V_m40C      17.974 ns (at least 0), scan_lockup_7_0/Q to u_ingress/word[4]$_DFF_P_/SCD
+   hold/shift/fast_1p32V_m40C       0.1085 ns (at least 0), u_bridge.answer_rdata[25]$_DFFE_PN0P_/Q to u_bridge.prdata[25]$_DFFE_PN0P_/D
+
+Clock report (flow/clock_report.tcl, r17, on the sign-off run's extraction), mode func at slow:
+
+.. code-block:: text
+
+   CLOCK TREES, mode func, corner slow, 6_final, parasitics extracted, slow_1p08V_125C.spef
+     tree     corner  sinks      min     mean      max     skew  gates aside  within 0.6 / 3.0 ns
+     clk_smp  slow    11588    1.905    2.243    2.482    0.577        0.577  yes
+     clk_sys  slow      117    1.094    1.132    1.164    0.070        0.070  yes
+     pclk     slow       89    0.885    0.893    0.901    0.015        0.015  yes
+   SINK CLASSES, mode func, corner slow
+     tree     class            count      min     mean      max   spread
+     clk_smp  ungated flop      2325    1.905    2.109    2.283    0.378
+     clk_smp  gate clock pin    2928    1.970    2.143    2.289    0.319
+     clk_smp  gated flop        6320    2.130    2.339    2.482    0.353
+     clk_smp  SRAM pin            15    1.943    2.048    2.181    0.238
+     clk_sys  ungated flop       112    1.094    1.132    1.164    0.070
+     clk_sys  lockup latch         5    1.119    1.136    1.164    0.044
+     pclk     ungated flop        88    0.885    0.893    0.901    0.015
+     pclk     lockup latch         1    0.897    0.897    0.897    0.000
+   SRAM CLOCK LEAD, mode func, corner slow
+     tree     pin                                   arrival    flops     lead  within 0.2 to 0.4 ns
+     clk_smp  u_cal/u_macro/A_CLK                     2.012    2.277    0.265  yes
+     clk_smp  u_hist_0/u_macro/A_CLK                  2.005    2.277    0.272  yes
+     clk_smp  u_hist_0/u_macro/B_CLK                  2.006    2.277    0.271  yes
+     clk_smp  u_hist_1/u_macro/A_CLK                  1.994    2.277    0.283  yes
+     clk_smp  u_hist_1/u_macro/B_CLK                  1.994    2.277    0.283  yes
+     clk_smp  u_hist_2/u_macro/A_CLK                  2.181    2.277    0.096  no
+     clk_smp  u_hist_2/u_macro/B_CLK                  2.181    2.277    0.096  no
+     clk_smp  u_hist_3/u_macro/A_CLK                  2.094    2.277    0.183  no
+     clk_smp  u_hist_3/u_macro/B_CLK                  2.094    2.277    0.183  no
+     clk_smp  u_hist_4/u_macro/A_CLK                  2.101    2.277    0.176  no
+     clk_smp  u_hist_4/u_macro/B_CLK                  2.101    2.277    0.176  no
+     clk_smp  u_pipe_0.u_phase_0/u_macro/A_CLK        1.978    2.277    0.299  yes
+     clk_smp  u_pipe_0.u_phase_1/u_macro/A_CLK        1.997    2.277    0.279  yes
+     clk_smp  u_pipe_1.u_phase_0/u_macro/A_CLK        2.041    2.277    0.236  yes
+     clk_smp  u_pipe_1.u_phase_1/u_macro/A_CLK        1.943    2.277    0.334  yes
