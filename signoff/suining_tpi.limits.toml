@@ -67,6 +67,19 @@ modes = ["func"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# Scan ports in functional mode: nothing uses them there, but they stay timed.
+# Every chain ends on a clk_smp flop, so scan_out takes the candidate outputs'
+# budget and scan_in the qualify inputs'.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.2]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
