@@ -172,3 +172,63 @@ The change of the clock structure, the flow's constraints and the SRAM register 
      - low
      - The cost is recorded against the clock slew and skew it bought (runs/closure_r12.rst), and a buffer below each gate is the alternative if the skew target stays missed.
      - runs/closure_r12.rst
+
+Spare cells
+-----------
+
+The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the requirements by a reader who had no part in it, from the plan, the flow scripts and the databases of release run r17, before the first layout with spares. Each row gives the concrete case, the fix and the run or check that covers it. Where no run covers a row yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A fixed cell inside a closed channel middle fails check_placement (DPL-0004 and DPL-0033), for example at (1300.32, 1198.26) between u_hist_2 and u_hist_3, and without the channel middles 3,958 band cells of r17 lie over 120 um from any free place (_06997_ at 311 um).
+     - serious
+     - flow/spares.tcl splits each channel blockage around the groups that stand in it.
+     - legalization and check_placement of the placement stage in the spare trial runs and in CI, and the spare report's largest distance on the placement (make sparecheck)
+   * - P2
+     - Rows run the full core width under u_pipe_1.u_phase_1 (y 15 to 45 um) and over u_pipe_0.u_phase_0 (y 2461 to 2476 um), inside a 40 um core-edge clearance, so a site at (1507.6, 17.0) is 236 um from any free place and the spare step stops.
+     - serious
+     - The clearance applies to the four clock pins only, where the entry cells are fixed, and the plan states that the report judges placed cells against the group centre.
+     - the spare report's largest distance on the placement and the final database
+   * - P3
+     - A fix sent through the ECO stage's repair changes the base layers (in r17 that stage added 743 hold cells and 131 buffers, and the layout holds 371 diodes), and the group had no cell that gives the 0.34 to 0.40 ns of hold that the macro inputs need at fast.
+     - serious
+     - A fix is a metal-only run with no repair, fill removal or diode, judged with the base layers frozen, and each group carries two sg13g2_dlygate4sd3_1.
+     - the spare report by kind; no trial fix has been made yet, so the procedure itself is not covered by a run
+   * - P4
+     - A spare flop hung on a clock gate's copy 120 um away takes the copy's output slew past 150 ps at typical and its delay from 0.219 to 0.301 ns at slow, with the clk_smp skew at 0.577 of 0.6 ns.
+     - serious
+     - A spare flop is clocked only from a free leaf of its tree with fewer than eight sinks, chosen by arrival, with its enable made by the group's mux2.
+     - not covered by a run yet (no trial fix)
+   * - P5
+     - The database refuses to edit a do-not-touch spare or tie net (ODB-0369, ODB-0370, ODB-0372), and the plan did not say how a fix gets past that.
+     - minor
+     - The fix clears the marks on the spares and the tie net it uses and sets them again.
+     - not covered by a run yet (no trial fix)
+   * - P6
+     - The own checks had no notion of a used spare, so a used spare flop left off the chains would pass the scan trace, counted apart by name, and one spare added to a chain of 1,090 would break the chain balance.
+     - minor
+     - The spare report fails on any spare pin that is not on its tie net or open. A fix would record its spares so that they count with the logic, which is not built yet.
+     - the spare report's bad case (tests/cases/own_checks, a spare's output connected)
+   * - P7
+     - The plan called sg13g2_sdfrbp_1 the block's own flop, while the block uses sg13g2_sdfrbpq_1 only (8,713 in r17).
+     - minor
+     - The group takes sg13g2_sdfrbpq_1.
+     - the spare report by kind
+   * - P8
+     - A fix was said to add at most about 240 um of wire, while a routed leg within the 120 um reach can be 170 um long and a second fix of one kind may go to a group 270 um away.
+     - minor
+     - The plan gives these lengths, and a fix plans its margin from them.
+     - not covered by a run yet (no trial fix)
+   * - P9
+     - The plan gave no group count or area, and the sign-off record check holds the cell area to 2% of the last record, which the spares exceed.
+     - minor
+     - The plan gives the count and area, and the first release with spares writes a new record.
+     - the record check of the release run with spares
