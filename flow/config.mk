@@ -82,6 +82,21 @@ export MACRO_KEEPOUT_X     = 10
 export MACRO_KEEPOUT_Y     = 5
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/rows.tcl
 
+# SPARE CELLS
+# Groups of spare gates and a flop for metal-only fixes, fixed on a lattice
+# before the power grid (flow/spares.tcl). The clock pins keep room for their
+# entry buffers and muxes.
+export SPARE_TCL          = $(FLOW_SCRIPTS)/spares.tcl
+# kind:cell:count:row of the group's two rows, the plan's make-up
+export SPARE_GROUP        = flop:sg13g2_sdfrbpq_1:1:0 buf:sg13g2_buf_4:1:0 delay:sg13g2_dlygate4sd3_1:2:0 \
+                            tielo:sg13g2_tielo:1:0 tiehi:sg13g2_tiehi:1:0 \
+                            nand2:sg13g2_nand2_2:2:1 nor2:sg13g2_nor2_2:2:1 inv:sg13g2_inv_4:2:1 mux2:sg13g2_mux2_2:1:1 \
+                            xor2:sg13g2_xor2_1:1:1 a21oi:sg13g2_a21oi_2:1:1 o21ai:sg13g2_o21ai_1:1:1
+export SPARE_PITCH        = 150
+export SPARE_REACH        = 120
+export SPARE_KEEPOUT_PINS = clk_smp clk_sys pclk scan_clk
+export SPARE_PIN_KEEPOUT  = 40
+
 # POWER GRID
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 

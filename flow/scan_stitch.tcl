@@ -68,6 +68,7 @@ set tree_nets [dict create]
 set sync_count 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} continue
   set clock_net [[$inst findITerm CLK] getNet]
   set key [$clock_net getName]
   if {![dict exists $tree_nets $key]} { dict set tree_nets $key [clock_tree_of $clock_net] }

@@ -16,8 +16,8 @@ STAGES = {
     "floorplan": {
         "after": "synth",
         "files": ["flow/floorplan.tcl", "flow/tracks.tcl", "flow/fastroute.tcl", "flow/scan.tcl",
-                  "flow/pins.tcl", "flow/macros.tcl", "flow/rows.tcl", "flow/pdn.tcl"],
-        "sections": ["FLOORPLAN", "SCAN", "PINS", "MACROS", "POWER GRID"],
+                  "flow/pins.tcl", "flow/macros.tcl", "flow/rows.tcl", "flow/spares.tcl", "flow/pdn.tcl"],
+        "sections": ["FLOORPLAN", "SCAN", "PINS", "MACROS", "SPARE CELLS", "POWER GRID"],
     },
     "place": {
         "after": "floorplan",
