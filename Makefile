@@ -4,7 +4,7 @@ THREADS ?= 8
 MUTANT_THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all ci check bench mutants coverage early floorcheck floorcheck-bad model signoff own-checks own-checks-bad clean
+.PHONY: all ci check bench mutants coverage early floorcheck floorcheck-bad sparecheck model signoff own-checks own-checks-bad clean
 
 all: ci
 
@@ -44,7 +44,10 @@ floorcheck: place
 floorcheck-bad: floorplan
 	tests/cases/check_floorplan/run.sh
 
-ci: check mutants coverage xsim xsim-bad claims-bad early floorcheck floorcheck-bad
+sparecheck: place
+	$(MAKE) --no-print-directory spare-report FLOW_STAGE=3_place
+
+ci: check mutants coverage xsim xsim-bad claims-bad early floorcheck floorcheck-bad sparecheck
 
 # SIGN-OFF
 # The whole layout to GDS through the ECO stage, every check of the sign-off command in both modes
@@ -79,8 +82,8 @@ signoff: eco
 # status. A miss that stands in signoff/pending prints "FAIL (pending: key)"
 # and exits 0.
 OWN_OUT ?= build/own_checks
-OWN_CHECKS ?= clock_report hold_report scan_trace sram_paths floorplan scan_sim scan_sim_bad xsim xsim_gates
-OWN_VERDICTS = clock_report hold_report scan_trace sram_paths
+OWN_CHECKS ?= clock_report hold_report scan_trace sram_paths spare_report floorplan scan_sim scan_sim_bad xsim xsim_gates
+OWN_VERDICTS = clock_report hold_report scan_trace sram_paths spare_report
 OWN_SPEF_DIR = $(or $(CLOCK_SPEF_DIR),$(SIGNOFF_OUT)/parasitics)
 OWN_REPORT = $(MAKE) --no-print-directory FLOW_STAGE=6_final REPORT_VARIANT=$(FINAL_VARIANT) CLOCK_SPEF_DIR=$(OWN_SPEF_DIR)
 
@@ -88,6 +91,7 @@ own_clock_report = $(OWN_REPORT) clock-report CLOCK_FIGURES=$(OWN_OUT)/clock
 own_hold_report = $(OWN_REPORT) hold-report
 own_scan_trace = $(OWN_REPORT) scan-trace
 own_sram_paths = $(OWN_REPORT) sram-paths
+own_spare_report = $(OWN_REPORT) spare-report
 own_floorplan = $(FLOORCHECK) $(FINAL_ODB)
 own_scan_sim = $(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB)
 own_scan_sim_bad = $(MAKE) --no-print-directory scan-sim-bad SCAN_ODB=$(FINAL_ODB)

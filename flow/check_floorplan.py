@@ -62,12 +62,15 @@ def microns(block, value):
     return value / block.getDbUnitsPerMicron()
 
 
-def utilization(block):
+# Spare cells count apart, since the outline was sized without them.
+def utilization(block, spares=False):
     core = block.getCoreArea()
     used = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+            continue
+        if inst.getName().startswith("spare_") != spares:
             continue
         used += master.getWidth() * master.getHeight()
     return 100.0 * used / (core.dx() * core.dy())
@@ -306,6 +309,7 @@ def main():
     target = float(settings["CORE_UTILIZATION_TARGET"])
     measured = utilization(block)
     report.check(abs(measured - target) <= 1.0, f"floorplan utilization {measured:.2f}%, target {target:.0f}%")
+    report.note(f"spare cells {utilization(block, spares=True):.2f}% of the core besides")
     check_outline(report, block, settings)
     check_macros(report, block, settings)
     check_keepouts(report, block, settings, "floorplan")
@@ -315,7 +319,7 @@ def main():
 
     if args.placed:
         db, block = load(args.placed)
-        report.note(f"placed utilization {utilization(block):.2f}%")
+        report.note(f"placed utilization {utilization(block):.2f}% and spare cells {utilization(block, spares=True):.2f}%")
         check_macros(report, block, settings)
         check_keepouts(report, block, settings, "placement")
         check_pipes(report, block)

@@ -91,7 +91,7 @@ REPORT_VARIANT ?= base
 REPORT_ODB = $(FLOW_WORK)/results/ihp-sg13g2/suining_tpi/$(REPORT_VARIANT)/$(FLOW_STAGE).odb
 REPORT_ENV = FLOW_WORK=$(FLOW_WORK) FLOW_STAGE=$(FLOW_STAGE) FLOW_VARIANT=$(REPORT_VARIANT)
 
-.PHONY: hold-report scan-trace sram-paths
+.PHONY: hold-report scan-trace sram-paths spare-report
 
 # One session per mode and corner, each leaving its figures for the summary.
 # A session that fails leaves none, and the summary fails on that.
@@ -112,6 +112,10 @@ hold-report:
 
 scan-trace:
 	$(REPORT_ENV) openroad -exit -no_splash flow/scan_trace.tcl
+
+spare-report:
+	@test -f $(REPORT_ODB) || { echo "spare_report: FAIL no database $(REPORT_ODB)"; exit 1; }
+	openroad -python -exit flow/spare_report.py --odb $(REPORT_ODB) --config flow/config.mk
 
 sram-paths:
 	@spef=""; \

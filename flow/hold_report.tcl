@@ -70,10 +70,16 @@ foreach class $classes {
   set area($class) 0.0
 }
 set cell_area 0.0
+set spare_area 0.0
 set hold_count 0
 foreach inst [$block getInsts] {
-  # Fill cells are not standard-cell area in the sense of the target.
+  # Fill cells are not standard-cell area in the sense of the target, and
+  # spare cells are counted apart.
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [area_of $inst]}]
+    continue
+  }
   set cell_area [expr {$cell_area + [area_of $inst]}]
   if {![is_hold $inst]} continue
   incr hold_count
@@ -116,6 +122,7 @@ foreach class $classes {
 set share [expr {100.0 * $total_area * $dbu * $dbu / $cell_area}]
 puts [format "  %-16s %7d %10.0f %8.2f of %.0f um2 standard cells" total $hold_count $total_area $share \
   [expr {$cell_area / $dbu / $dbu}]]
+puts [format "  spare cells, not counted: %.0f um2" [expr {$spare_area / $dbu / $dbu}]]
 
 # VERDICT
 if {$share < $share_limit} {

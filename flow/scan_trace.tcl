@@ -114,9 +114,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [llength $latches] [expr {[llength $changes] ? [join $changes " "] : "none"}] [$last getName]]
 }
 
+# Spare flops stand apart and on no chain.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    if {[dict exists $seen [$inst getName]]} { lappend failures "spare [$inst getName] lies on chain [dict get $seen [$inst getName]]" }
+  } else {
+    incr scan_flops
+  }
 }
 if {[dict size $seen] != $scan_flops} {
   lappend failures "[dict size $seen] of $scan_flops scan flops lie on a chain"
@@ -129,5 +137,5 @@ if {[llength $failures]} {
   puts "scan_trace: FAIL [lindex $failures 0][expr {[llength $failures] > 1 ? " and [expr {[llength $failures] - 1}] more" : ""}]"
   exit 1
 }
-puts "scan trace: $scan_flops flops in $chain_count chains"
+puts "scan trace: $scan_flops flops in $chain_count chains, $spare_flops spare flops on none"
 puts "scan_trace: PASS"

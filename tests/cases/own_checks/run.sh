@@ -96,5 +96,25 @@ else
   failed=$((failed + 1))
 fi
 
+# SPARE REPORT
+# The group nearest the core's centre removed, and one spare's output connected.
+if make_copy spares break_spares.py; then
+  group=$(sed -n 's/^make_bad: group \(.*\) removed$/\1/p' "$work/spares/make_bad.log")
+  used=$(sed -n 's/^make_bad: \(.*\)\/Y connected to .*/\1/p' "$work/spares/make_bad.log")
+  make --no-print-directory spare-report FLOW_WORK=$work/spares FLOW_STAGE=6_final > "$work/spares/check.log" 2>&1
+  status=$?
+  verdict=$(grep "^spare_report: " "$work/spares/check.log" | tail -n 1)
+  far=$(grep -F "from the nearest group, over" "$work/spares/check.log" || true)
+  drives=$(grep -F "spare report: $used/Y drives" "$work/spares/check.log" || true)
+  cause=""
+  if grep -qF "spare_report: FAIL" <<< "$verdict" && [ -n "$group" ] && [ -n "$far" ] && [ -n "$drives" ]; then
+    cause="out of reach without group $group, and $used/Y drives a net"
+  fi
+  judge spare_report $status "$verdict" "$cause"
+else
+  echo "spare_report: no broken copy"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
