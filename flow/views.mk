@@ -18,7 +18,7 @@ VIEWS_SESSION = FLOW_HOME=$(FLOW_HOME) VIEWS_ODB=$(VIEWS_ODB) openroad -exit -no
 views_step = start=$$(date +%s); ( $(2) ) > $(VIEWS_WORK)/$(1).log 2>&1 || { tail -n 20 $(VIEWS_WORK)/$(1).log; \
   echo "$(or $(3),views: $(1) failed), see $(VIEWS_WORK)/$(1).log"; exit 1; }; echo "views: $(1), $$(( $$(date +%s) - start )) s";
 
-.PHONY: views views-check views-check-bad
+.PHONY: views views-check views-check-bad views-sta
 
 # VIEWS
 # Every view is written afresh from the given database, so none can be older
@@ -43,6 +43,7 @@ views:
 	  --sdc constraints/$(mode).sdc --arrivals $(VIEWS_WORK)/arrival_*.txt --database $(VIEWS_ODB) \
 	  --output $(VIEWS_OUT)/suining_tpi_$(mode).sdc))
 	$(MAKE) --no-print-directory views-check
+	$(MAKE) --no-print-directory views-sta
 
 # CHECK
 # Flat timing of the database at slow in each mode, then the comparison.
@@ -55,6 +56,20 @@ views-check:
 	  $(VIEWS_SESSION) flow/views/flat.tcl,views check: FAIL no flat timing of $(mode) at slow))
 	python3 flow/views_check.py --views $(VIEWS_OUT) --flat $(VIEWS_WORK) --design design.json
 
-# The check must fail on a copy of the views whose abstract lacks a pin.
+# FLAT TIMING AT THE CHIP
+# The netlist, each corner's SPEF and each mode's SDC read as they are into
+# OpenSTA must give sign-off's worst setup and hold slack.
+VIEWS_STA_CASES = func:slow func:typ func:fast shift:slow shift:typ shift:fast
+views-sta:
+	@test -f $(VIEWS_OUT)/suining_tpi.v || { echo "views sta: FAIL no views in $(VIEWS_OUT)"; exit 1; }
+	@mkdir -p $(VIEWS_WORK)
+	@$(foreach case,$(VIEWS_STA_CASES),$(call views_step,sta_$(subst :,_,$(case)),VIEWS_OUT=$(VIEWS_OUT) \
+	  VIEWS_MODE=$(call views_first,$(case)) VIEWS_CORNER=$(call views_second,$(case)) FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_splash -exit flow/views/sta_flat.tcl,views sta: FAIL no flat timing of $(case)))
+	python3 flow/views/sta_compare.py --logs $(VIEWS_WORK) --report $(SIGNOFF_OUT)/report.json
+
+# The check must fail on a copy of the views whose abstract lacks a pin, and
+# on one whose func SDC has ideal clocks.
 views-check-bad:
 	tests/cases/views/run.sh $(VIEWS_OUT) $(VIEWS_BAD)
+	tests/cases/views/sta_bad.sh $(VIEWS_OUT) $(VIEWS_BAD)_sta $(SIGNOFF_OUT)/report.json
