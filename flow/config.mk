@@ -93,6 +93,7 @@ export SPARE_GROUP        = flop:sg13g2_sdfrbpq_1:1:0 buf:sg13g2_buf_4:1:0 delay
                             nand2:sg13g2_nand2_2:2:1 nor2:sg13g2_nor2_2:2:1 inv:sg13g2_inv_4:2:1 mux2:sg13g2_mux2_2:1:1 \
                             xor2:sg13g2_xor2_1:1:1 a21oi:sg13g2_a21oi_2:1:1 o21ai:sg13g2_o21ai_1:1:1
 export SPARE_PITCH        = 150
+export SPARE_CHANNEL_PITCH = 180
 export SPARE_REACH        = 120
 export SPARE_KEEPOUT_PINS = clk_smp clk_sys pclk scan_clk
 export SPARE_PIN_KEEPOUT  = 40

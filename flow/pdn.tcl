@@ -51,3 +51,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -grid_over_pg_pins -halo {0 0 0 0}
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
+
+# SPARE CELLS
+# Out of reach of the repairs from here on. The global connection skips
+# do-not-touch instances, so they are marked only now.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 914 "spares: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+    }
+  }
+  $inst setDoNotTouch 1
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match spare_*_lo [$net getName]]} { $net setDoNotTouch 1 }
+}

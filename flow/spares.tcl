@@ -151,10 +151,37 @@ proc add_group {name place} {
   dict lappend buckets [join [bucket {*}$centre] ,] $centre
 }
 
+# CHANNELS
+# The macro column's groups stand on the middle line of each closed channel,
+# whose bands reach 65 um to either side of it. They are spread evenly along
+# the channel, at most SPARE_CHANNEL_PITCH apart and half a spacing in from
+# its ends, which keeps them out of the channel's mouth, where the macros'
+# wires turn west to the logic.
+set closed [lmap blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set channel 0
+foreach box [lsort -integer -index 1 $closed] {
+  lassign $box bx0 by0 bx1 by1
+  set count [expr {int(ceil(double($bx1 - $bx0) / ($::env(SPARE_CHANNEL_PITCH) * $dbu)))}]
+  set spacing [expr {double($bx1 - $bx0) / $count}]
+  for {set index 0} {$index < $count} {incr index} {
+    set x [expr {$bx0 + ($index + 0.5) * $spacing}]
+    set place [free_place $x [expr {($by0 + $by1) / 2.0}] [expr {$spacing / 2}] [expr {$group_width + $row_height}] nearest]
+    if {$place eq {}} {
+      utl::error FLW 913 [format "spares: no free place in channel %d near x %.1f um" $channel [expr {$x / $dbu}]]
+    }
+    add_group [format "k%dn%d" $channel $index] $place
+  }
+  incr channel
+}
+set channel_groups [dict size $groups]
+
 # LATTICE
 # Each lattice point takes the free place nearest to it within half a pitch.
-# A point moved off a macro keeps the reach from the other groups, so that two
-# points do not crowd into one channel.
+# A point moved off a macro keeps the reach from the other groups, so that it
+# does not crowd a channel's groups.
 lassign $core_box cx0 cy0 cx1 cy1
 set columns [expr {int(ceil(double($cx1 - $cx0) / $pitch_dbu))}]
 set lattice_rows [expr {int(ceil(double($cy1 - $cy0) / $pitch_dbu))}]
@@ -168,7 +195,7 @@ for {set column 0} {$column < $columns} {incr column} {
     }
   }
 }
-set lattice_groups [dict size $groups]
+set lattice_groups [expr {[dict size $groups] - $channel_groups}]
 
 # COVERAGE
 # Every row site outside the closed channel middles must lie within the reach
@@ -178,10 +205,6 @@ set lattice_groups [dict size $groups]
 set sample_step [expr {round(5.0 * $dbu)}]
 set reach_dbu [expr {$reach * $dbu - $sample_step / 2}]
 set samples {}
-set closed [lmap blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]
 foreach row_y [lsort -integer [dict keys $rows]] {
   foreach piece [dict get $rows $row_y] {
     lassign $piece x0 x1
@@ -249,8 +272,8 @@ foreach blockage [$block getBlockages] {
 }
 
 # INSTANCES
-# Inputs on the group's tie-low, outputs open, everything fixed and out of
-# reach of the repairs.
+# Inputs on the group's tie-low, outputs open, everything fixed. The power
+# grid marks them do-not-touch once their supply pins are connected.
 foreach {name group} $groups {
   lassign [dict get $group place] x y
   set tie_net [odb::dbNet_create $block spare_${name}_lo]
@@ -278,10 +301,8 @@ foreach {name group} $groups {
           $iterm connect $tie_net
         }
       }
-      $inst setDoNotTouch 1
     }
   }
-  $tie_net setDoNotTouch 1
 }
 
 set area 0.0
@@ -293,5 +314,5 @@ foreach inst [$block getInsts] {
     incr count
   }
 }
-puts [format "Spares: %d groups (%d on the lattice, %d added for reach), %d cells of %.0f um2, farthest row site %.1f um from a group" \
-  [dict size $groups] $lattice_groups $added $count $area [expr {$farthest / $dbu}]]
+puts [format "Spares: %d groups (%d in channels, %d on the lattice, %d added for reach), %d cells of %.0f um2, farthest row site %.1f um from a group" \
+  [dict size $groups] $channel_groups $lattice_groups $added $count $area [expr {$farthest / $dbu}]]
