@@ -21,6 +21,7 @@ UNITS = (
     ("u_bridge", (194, 165, 207)),
 )
 OTHER = (150, 150, 150)
+SPARE = (0, 0, 0)
 MACRO = (60, 60, 60)
 BACKGROUND = (255, 255, 255)
 CORE = (235, 235, 235)
@@ -65,14 +66,20 @@ def main(database, target, width):
 
     fill(block.getCoreArea(), CORE)
 
+    # Spare cells go on top, in black.
+    spares = []
     for inst in block.getInsts():
         if not inst.isPlaced():
             continue
         master = inst.getMaster()
         if master.isBlock():
             fill(inst.getBBox(), MACRO)
+        elif inst.getName().startswith("spare_"):
+            spares.append(inst)
         elif master.isCore() and not master.isFiller():
             fill(inst.getBBox(), unit_colour(inst.getName()))
+    for inst in spares:
+        fill(inst.getBBox(), SPARE)
 
     write_png(target, width, height, pixels)
     print(f"picture: {target} {width} x {height}")

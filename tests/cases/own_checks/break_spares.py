@@ -26,9 +26,13 @@ def distance(members):
     return abs(box.xMin() - centre_x) + abs(box.yMin() - centre_y)
 
 
+# The database refuses to edit do-not-touch instances and nets, so the marks go first.
 removed = min(groups, key=lambda name: distance(groups[name]))
 tie_net = block.findNet(f"spare_{removed}_lo")
+if tie_net is not None:
+    tie_net.setDoNotTouch(False)
 for inst in groups.pop(removed):
+    inst.setDoNotTouch(False)
     odb.dbInst.destroy(inst)
 if tie_net is not None:
     odb.dbNet.destroy(tie_net)
@@ -42,6 +46,7 @@ gate = block.findInst(f"spare_{used}_nand2_0")
 if inverter is None or gate is None:
     sys.exit(f"make_bad: group {used} lacks inv_0 or nand2_0")
 net = odb.dbNet.create(block, f"spare_{used}_used")
+block.findNet(f"spare_{used}_lo").setDoNotTouch(False)
 inverter.setDoNotTouch(False)
 gate.setDoNotTouch(False)
 inverter.findITerm("Y").connect(net)
