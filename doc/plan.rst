@@ -303,15 +303,15 @@ Four copies of the block sit on the ASIC, so a logic fix found after the base la
 
 A group holds 16 cells and 249 um2 in two rows of 33 um. The make-up is set once, as SPARE_GROUP in flow/config.mk, and the spare report checks every group against it. No antenna diode is kept, since the router repairs an antenna on a new wire by changing layers.
 
-*Grid.* Group centres lie on a square lattice of 150 um pitch over the core, anchored half a pitch in from its corner. A lattice point whose group would touch a macro, its keep-out or a pin-edge band moves to the nearest free place within half a pitch, at least 120 um from the groups already placed, and is dropped where none is found. In the macro column the free places are the closed middles of the channels, which carry a line of groups along their length, and the strips of rows beside, under and over the macros. The legalizer takes no site under a placement blockage, fixed cells included, so each channel's blockage is split around the groups that stand in it. Groups stay 40 um clear of the four clock pins, where the entry buffers and muxes are fixed later. Every row site outside the channel middles must then lie within 120 um of a group centre (the middle of the group's outline). Sites are sampled every 5 um along the rows and held to 117.5 um. A site out of reach gets a group of its own within reach of it, at the free place farthest from the other groups, and such groups are named by their lattice cell with a letter (c06r10b). The groups are placed and fixed after the rows are cut and before the power grid, so the supply connection reaches them and global placement places the logic around them. The outline is computed before they exist and stays as released. The spare report then judges the placed cells, not the sites, against the same 120 um.
+*Grid.* Group centres lie on a square lattice of 150 um pitch over the core, anchored half a pitch in from its corner. In the macro column the only free places are the closed middles of the channels and the strips of rows beside, under and over the macros. Each channel therefore carries one line of groups along its middle, spread evenly at most 180 um apart and half a spacing in from its ends, since its bands reach 65 um to either side of that line. Those groups are placed first. A lattice point whose group would touch a macro, its keep-out or a pin-edge band then moves to the nearest free place within half a pitch, at least 120 um from the groups already placed, and is dropped where none is found. In trial s1 the lattice alone left two lines of groups in one channel, one of them at its mouth, and the global route overflowed 97 times there. The legalizer takes no site under a placement blockage, fixed cells included, so each channel's blockage is split around the groups that stand in it. Groups stay 40 um clear of the four clock pins, where the entry buffers and muxes are fixed later. Every row site outside the channel middles must then lie within 120 um of a group centre (the middle of the group's outline). Sites are sampled every 5 um along the rows and held to 117.5 um. A site out of reach gets a group of its own within reach of it, at the free place farthest from the other groups, and such groups are named by their lattice cell with a letter (c06r10b). The groups are placed and fixed after the rows are cut and before the power grid, so the supply connection reaches them and global placement places the logic around them. The outline is computed before they exist and stays as released. The spare report then judges the placed cells, not the sites, against the same 120 um. On the floorplan of release run r17 this gives 147 groups (20 in the channels, 117 from the lattice and 10 added for reach) with 2,352 cells and 36,540 um2, 2.9% of r17's cell area, and no row site farther than 106.0 um from a group.
 
-*Ties.* Every input of a spare is on its group's sg13g2_tielo, and every output is open. The spare flop therefore sits in reset with its clock, data and scan inputs low, and it is in no scan chain. The tie-high's output stays open as the group's logic one, for a fix that needs it (releasing the flop's reset, or a NAND used as an inverter). The spare instances and their tie nets are marked do-not-touch in the database, so the repairs, the tree builder, the hold repair, buffer removal and the ECO stage leave them alone, and our own scripts that walk instances skip every name that starts with spare\_. Names carry the group and the kind, for example spare_c03r11_nand2_1 in column 3, row 11 of the lattice.
+*Ties.* Every input of a spare is on its group's sg13g2_tielo, and every output is open. The spare flop therefore sits in reset with its clock, data and scan inputs low, and it is in no scan chain. The tie-high's output stays open as the group's logic one, for a fix that needs it (releasing the flop's reset, or a NAND used as an inverter). The spare instances and their tie nets are marked do-not-touch in the database once the power grid's global connection has reached their supply pins, since that connection skips marked instances. From then on the repairs, the tree builder, the hold repair, buffer removal and the ECO stage leave them alone, and our own scripts that walk instances skip every name that starts with spare\_. Names carry the group and the kind, for example spare_c03r11_nand2_1 in column 3, row 11 of the lattice, and spare_k2n0_flop_0 in the third channel from the south.
 
 *A metal-only fix.* A fix takes the nearest group that has a free spare of each kind it needs and clears the do-not-touch marks of those spares and of the tie net, since the database refuses any edit of a marked instance or net. Their inputs are taken off the tie net and joined to the signal nets, their outputs drive the loads that are cut from their old drivers, and the marks are set again. The wires of every touched net are then removed and routed again by an incremental global route and a detailed route, all on Metal1 and above. That run must make no other change: no repair, no fill removal and no diode, since the ECO stage's repair adds and moves cells and would change the base layers. Hold on a shortened path is mended with the group's delay cells in the same way. The reach is a straight line, so a routed leg can be about 170 um long, and a second fix of one kind nearby may have to go to a group up to 270 um away. A fix plans its timing margin from these lengths and is judged by a full sign-off run with the base layers frozen.
 
 *Spare flop clock.* A spare flop takes its clock only from a leaf net of the free part of its domain's tree, never from a clock gate's copy. A gate's copy drives up to four flops at about 17 fF, and the wire to a spare 120 um away takes its output past the 150 ps slew limit at the typical corner and its delay from 0.219 to 0.301 ns at slow. The leaf must have fewer than eight sinks, the Liberty fanout limit that binds the leaves, and is chosen for an arrival close to that of the flops that the new register talks to. An enable is made with the group's mux2 as a hold loop. In the tree of release run r17, 952 of the 1,166 free leaf nets have fewer than eight sinks, but the nearest is 398 um from the south-west group. Its reset comes from the domain's synchronized reset or the group's tie-high, and its scan enable stays on the tie-low unless the chains are stitched again.
 
-*Checks.* The spare report on the final database counts the spares and their area by kind, gives the largest distance from any placed standard cell to the nearest group centre and to the nearest spare of each kind, and checks that every spare pin is on its tie net or open, so that a used spare fails it. The scan trace, the hold report and the floorplan check count spares apart. A fix would record the spares it uses, and those would then count with the logic. The first layout with spares holds about 2.8% more cell area than the sign-off record of the release before it, so its run writes a new record.
+*Checks.* The spare report on the final database counts the spares and their area by kind, gives the largest distance from any placed standard cell to the nearest group centre and to the nearest spare of each kind, and checks that every spare pin is on its tie net or open, so that a used spare fails it. The scan trace, the hold report and the floorplan check count spares apart. A fix would record the spares it uses, and those would then count with the logic. The first layout with spares holds about 3% more cell area than the sign-off record of the release before it, so its run writes a new record.
 
 Number of pipes
 ---------------
