@@ -3,7 +3,7 @@ Suining-TPI integration notes
 
 Suining-TPI is placed four times on the acquisition ASIC, once for each channel. Every copy is the same hard block, one flat layout in IHP SG13G2 with ten SRAM macros, its signals on Metal1 to Metal5 and its supply pins on TopMetal1. These notes give what the chip must provide around each copy and what the block's views assume of it. The ports and registers are specified in the interface specification and the structure in the plan.
 
-The figures here come from run r17, the release run of release 1.1 (runs/release_r17.rst), whose views passed their own check. The block is not signed off: sign-off is open on a gap in the specification's limits for the func-mode scan port budgets, and the SRAM clock lead of three history macros is missed (see the README). Where a figure was measured on an earlier run only, its row names that run. Each table names its run in a column or in the line above it.
+The figures here come from run r17, the release run of release 1.1 (runs/release_r17.rst), whose views passed their own check. The block is signed off in release 1.2: its release run r18 (commit 3b0bd89, runs/release_r18.rst) ended SIGNOFF PASS, wrote the same views and passed their check, and repeated r17's figures. The SRAM clock lead of three history macros is missed and stays open (see the README). Where a figure was measured on an earlier run only, its row names that run. Each table names its run in a column or in the line above it.
 
 Outline and placement
 ---------------------

@@ -168,6 +168,24 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - main rules clean; extra rules clean on the same GDS (r15)
      - 1.263 mm2
      - release_r17.rst
+   * - r18
+     - release run from a fresh clone of 3b0bd89 (limits with func-mode scan port budgets): GDS, ECO stage, sign-off (SIGNOFF PASS), own checks, views; --release run on the same build, SIGNOFF PASS
+     - extracted: setup slack figure +0.089039 ns (r17's), every mode and corner met
+     - 0.00 ns
+     - +0.084652 ns (r17's), every mode and corner met
+     - 0 router violations, 0 antenna nets
+     - main rules clean
+     - 1.263 mm2
+     - release_r18.rst
+   * - s1, s2
+     - trials of the spare-cell groups, floorplan to global route at four threads
+     - s1: +0.01 ns at placement; s2: -0.02 ns at placement, 0.00 ns after the tree
+     - s2: 0.00 ns after the tree
+     - +0.05 ns after the tree (estimate)
+     - s1: 97; s2: 2 (between u_hist_3 and u_hist_2, at the channel's mouth)
+     - not run
+     - not recorded
+     - spare_trials.rst
 
 The trial runs past placement (c1 to c3 for the clock trees, g1 to g3 for global route) are on the placement of r5 and have their own record, cts_trial.rst. The best of them, c3, reached setup -0.156 ns (TNS -0.67 ns) and hold +0.050 ns after the tree, with hold buffers at 1.88% of the cell area, and a quick global route of it overflowed 916 times.
 

@@ -8,17 +8,17 @@ Routed block of the release run r17 after its ECO stage (cells coloured by unit,
 
 ## Status
 
-Release 1.1 is commit c4856f1, built by run r17 (runs/release_r17.rst): one `make signoff` from a fresh clone with an empty build folder, which also wrote the hand-off views and checked them. The annotated tag v1.1 marks that commit. The block is not signed off: the sign-off command ended SIGNOFF OPEN, with 29 checks passed and sdc open, on a gap in the specification's limits only. `make signoff` exited 0, since both open items stand in signoff/pending.
+Release 1.2 is commit 3b0bd89, built by run r18 (runs/release_r18.rst): one `make signoff` from a fresh clone with an empty build folder, which also wrote the hand-off views and checked them. The block is signed off: the sign-off command ended SIGNOFF PASS for suining_tpi with the specification's limits (30 passed; frozen, rebuilt, levels and faults not applicable), and `signoff run --release` on the same build printed SIGNOFF PASS as well. Release 1.2 differs from release 1.1 (commit c4856f1, run r17, tag v1.1, runs/release_r17.rst) only in the limits, which now budget scan_in and scan_out in mode func, and in the pending list; r18's figures equal r17's. The commits after 3b0bd89 on the main line add spare cells, which change the layout and have not been through a release run.
 
-- Signed off by the sign-off command in r17: setup, hold, recovery and removal in modes func and shift at the slow, typical and fast corners on the extracted layout (worst setup +0.095 ns and recovery +0.089 ns at func slow, worst hold +0.085 ns at func fast), clock slew and port skew, slew, capacitance and fanout, DRC (main rules), LVS, antennas, routing, IR drop, power, placement, the outline goal, crossings, equivalence, the bench, coverage, mutants and the gate-level simulation.
-- Open: sdc, on a gap in the specification's limits. They budget the scan ports in shift mode only, while func mode needs port delays on them, so no [[timing.port]] covers scan_in and scan_out in func (input_delay/func and output_delay/func). SIGNOFF PASS needs that budget in the limits.
+- Signed off by the sign-off command in r18 (the same figures as r17): setup, hold, recovery and removal in modes func and shift at the slow, typical and fast corners on the extracted layout (worst setup +0.095 ns and recovery +0.089 ns at func slow, worst hold +0.085 ns at func fast), clock slew and port skew, slew, capacitance and fanout, DRC (main rules), LVS, antennas, routing, IR drop, power, placement, the outline goal, crossings, equivalence, the bench, coverage, mutants and the gate-level simulation.
+- sdc passes 25 of 25 items in r18: the limits' func-mode budgets for the scan ports (input 0 to 3.3 ns, output 0 to 4.2 ns) match the func SDC.
 - Open: the SRAM clock lead, an own check, misses its 0.2 ns low end at three history macros (u_hist_2 0.096 ns, u_hist_4 0.176 ns, u_hist_3 0.183 ns at slow) after three attempts, and stands in signoff/pending.
 - The other own checks pass: clk_smp skew 0.577 ns and insertion 2.605 ns (met at every corner in both modes), hold buffers 2.64%, the SRAM registers and paths, the scan chains and their shift simulation, the floorplan and the four-state simulations. The views check passed: every view names the RTL's ports, the abstract's outline is the database's, and the slow models' arcs lie within 1.9 ps of flat timing (doc/integration.rst).
 - r17's databases are r14's layout and r15's ECO result byte for byte, and its GDS differs from r15's only in its date records, so the kit's extra DRC rules, which ran clean on r15's GDS (runs/drc_extra_r15.rst), hold for the release's shapes and cells.
 
 Release 1.0 (commit c3465fa, run r14, tag v1.0, runs/release_r14.rst) failed electrical on one capacitance pin, which an ECO detailed route had lengthened. The ECO stage now buffers every pin at 90% of its slew or capacitance limit and repeats on the eco layout's own extraction while any pin stays at that share (runs/eco_r15.rst); r15 showed that stage on r14's layout, and r17 repeated it from a fresh clone.
 
-The figures below are from run r17 (commit c4856f1; RTL of commit 6905373) unless the run column says otherwise.
+The figures below are from run r17 (commit c4856f1; RTL of commit 6905373) unless the run column says otherwise. The release run r18 (commit 3b0bd89) repeated every figure that its record compares (runs/release_r18.rst): setup, hold, power, area, wire length, skew, SRAM clock lead, hold buffers and scan.
 
 RTL freeze: the RTL is frozen at commit 6905373 (rtl/ and design.json's files). The closure runs called for no RTL change, and r17's synthesized netlist is byte for byte that of r11, r13 and r14.
 
@@ -49,7 +49,7 @@ The block is larger than planned because the two crossing pipes hold about 32,00
 
 What the closure runs changed, and why (runs/closure_r12.rst, runs/signoff_r13.rst, runs/eco_r13.rst, runs/tree_trials.rst, runs/grt_trial.rst, doc/design_review.rst): the flow times func and shift as the union of their constraints, the scan ports have port delays in func mode and every chain ends on a clk_smp flop, the clk_sys and pclk trees take scan_clk in shift mode through buffer legs that bring them to the clk_smp tree's mean arrival, clock gates are cloned into groups of four within 30 um and the tree builder clusters the clones eight within 50 um, each SRAM's own registers are moved into a 30 um band at its pin edge, global routing leaves Metal2 to pin access, and the ECO stage repairs the routed database on its extracted parasitics before sign-off.
 
-Open items: SIGNOFF PASS, which needs a func-mode budget for the scan ports in the limits; the SRAM clock lead of three history macros; the hold cost of the limit-share rule at SRAM data pins, seen in the trial r14m and not addressed (runs/eco_r15.rst); and the comparison of the views in OpenSTA with sign-off's flat figures, made on r11 only.
+Open items: the SRAM clock lead of three history macros; the hold cost of the limit-share rule at SRAM data pins, seen in the trial r14m and not addressed (runs/eco_r15.rst); and the comparison of the views in OpenSTA with sign-off's flat figures, last made on r17's views and not on r18's.
 
 ## Layout of the repository
 
