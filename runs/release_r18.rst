@@ -99,4 +99,23 @@ The layout took 1 hour 43 minutes to the ECO stage's end, against 4 hours 18 min
 OpenSTA comparison of the views
 -------------------------------
 
-Not made on r18. The comparison (flow/views/sta_flat.tcl and sta_compare.py) came into the project after commit 3b0bd89 and was last run on r17's views (func slow setup 0.089038 against 0.089039 ns, hold 0.145785 ns equal).
+After the run, `make views-sta` of commit 5767ae2 (flow/views/sta_flat.tcl and sta_compare.py, which came into the project after 3b0bd89) read r18's views: the netlist, each corner's SPEF and each mode's SDC in plain OpenSTA, against the sign-off report's worst setup and hold.
+
+.. code-block:: text
+
+     mode   corner check   sign-off ns   views ns  diff ps
+     func   slow   setup      0.089039   0.089038    -0.00  judged
+     func   slow   hold       0.145785   0.145785     0.00  judged
+     func   typ    setup      2.374381   2.677444   303.06  reported
+     func   typ    hold       0.136940   0.136940     0.00  reported
+     func   fast   setup      3.129868   3.475776   345.91  reported
+     func   fast   hold       0.084652   0.084652     0.00  reported
+     shift  slow   setup     14.556958  15.837962  1281.00  reported
+     shift  slow   hold       0.266327   0.293863    27.54  reported
+     shift  typ    setup     16.258133  17.466949  1208.82  reported
+     shift  typ    hold       0.185187   0.197484    12.30  reported
+     shift  fast   setup     17.206688  17.973573   766.88  reported
+     shift  fast   hold       0.108502   0.108518     0.02  reported
+   views sta: PASS, worst setup and hold within 2 ps of sign-off in func:slow, 5 cases reported
+
+Func hold agrees at every corner. Setup at typical and fast and the shift mode differ by design: the views' SDC gives each port a single delay taken from the clock arrival's extremes, and no driving cell on the clock pins. These are the figures r17's views gave.

@@ -49,7 +49,7 @@ The block is larger than planned because the two crossing pipes hold about 32,00
 
 What the closure runs changed, and why (runs/closure_r12.rst, runs/signoff_r13.rst, runs/eco_r13.rst, runs/tree_trials.rst, runs/grt_trial.rst, doc/design_review.rst): the flow times func and shift as the union of their constraints, the scan ports have port delays in func mode and every chain ends on a clk_smp flop, the clk_sys and pclk trees take scan_clk in shift mode through buffer legs that bring them to the clk_smp tree's mean arrival, clock gates are cloned into groups of four within 30 um and the tree builder clusters the clones eight within 50 um, each SRAM's own registers are moved into a 30 um band at its pin edge, global routing leaves Metal2 to pin access, and the ECO stage repairs the routed database on its extracted parasitics before sign-off.
 
-Open items: the SRAM clock lead of three history macros; the hold cost of the limit-share rule at SRAM data pins, seen in the trial r14m and not addressed (runs/eco_r15.rst); and the comparison of the views in OpenSTA with sign-off's flat figures, last made on r17's views and not on r18's.
+Open items: the SRAM clock lead of three history macros; the hold cost of the limit-share rule at SRAM data pins, seen in the trial r14m and not addressed (runs/eco_r15.rst); while the comparison of the views in OpenSTA with sign-off's flat figures now agrees within 0.001 ps at func slow on r18's views (runs/release_r18.rst).
 
 ## Layout of the repository
 
