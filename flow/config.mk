@@ -102,9 +102,6 @@ export SPARE_PIN_KEEPOUT  = 40
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # PLACEMENT
-# Every stage estimates wires with the model fitted to sign-off's extraction
-# (flow/set_rc.tcl) in place of the platform's.
-export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/set_rc.tcl
 export PLACE_DENSITY          = 0.60
 # Timing-driven global placement stays off with scan flops on IHP.
 export GPL_TIMING_DRIVEN      = 0

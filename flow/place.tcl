@@ -1,9 +1,7 @@
 # SETUP REPAIR
 # Repair setup at both corners on the legal placement and legalize the few
 # cells that moved, so that the placed database shows the timing that the
-# tree starts from. Hold waits for the tree. The detailed placement step
-# reads the platform's wire model after the design, so ours is read again.
-source $::env(LAYER_PARASITICS_FILE)
+# tree starts from. Hold waits for the tree.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -match_cell_footprint -verbose
 detailed_placement
