@@ -95,6 +95,9 @@ export SPARE_GROUP        = flop:sg13g2_sdfrbpq_1:1:0 buf:sg13g2_buf_4:1:0 delay
 export SPARE_PITCH        = 150
 export SPARE_CHANNEL_PITCH = 180
 export SPARE_REACH        = 120
+# No lattice or added group within this many um of a closed channel's ends:
+# the macros' wires turn to the logic there (trial s2 overflowed at one).
+export SPARE_MOUTH_KEEPOUT = 60
 export SPARE_KEEPOUT_PINS = clk_smp clk_sys pclk scan_clk
 export SPARE_PIN_KEEPOUT  = 40
 

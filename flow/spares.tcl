@@ -51,6 +51,20 @@ foreach blockage [$block getBlockages] {
   lappend bands [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band_dbu}]]
 }
 
+# The mouths of the closed channels, where the macros' wires turn to the
+# logic: SPARE_MOUTH_KEEPOUT um out from either end of each closed middle,
+# over the channel's full height between the macros, bands included. Only the
+# channels' own groups stand in a channel, and no group stands in its mouth.
+set mouths {}
+set mouth_dbu [expr {round($::env(SPARE_MOUTH_KEEPOUT) * $dbu)}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set my0 [expr {[$box yMin] - $band_dbu}]
+  set my1 [expr {[$box yMax] + $band_dbu}]
+  lappend mouths [list [expr {[$box xMin] - $mouth_dbu}] $my0 [$box xMin] $my1]
+  lappend mouths [list [$box xMax] $my0 [expr {[$box xMax] + $mouth_dbu}] $my1]
+}
+
 proc overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -67,12 +81,13 @@ proc in_row {y x0 x1} {
 
 # A group fits with its lower left corner at (x, y) on a row edge when both of
 # its rows are free over its width, it keeps clear of the bands and the clock
-# pins, and it keeps the given spacing from every other group.
+# pins and the channels' mouths, and it keeps the given spacing from every
+# other group.
 proc fits {x y spacing} {
-  global group_width group_height row_height bands pin_keepouts
+  global group_width group_height row_height bands pin_keepouts mouths
   set box [list $x $y [expr {$x + $group_width}] [expr {$y + $group_height}]]
   if {![in_row $y $x [lindex $box 2]] || ![in_row [expr {$y + $row_height}] $x [lindex $box 2]]} { return 0 }
-  foreach other [concat $bands $pin_keepouts] {
+  foreach other [concat $bands $pin_keepouts $mouths] {
     if {[overlaps $box $other]} { return 0 }
   }
   set near [nearest_group [expr {$x + $group_width / 2.0}] [expr {$y + $row_height}]]
