@@ -303,7 +303,7 @@ Four copies of the block sit on the ASIC, so a logic fix found after the base la
 
 A group holds 16 cells and 249 um2 in two rows of 33 um. The make-up is set once, as SPARE_GROUP in flow/config.mk, and the spare report checks every group against it. No antenna diode is kept, since the router repairs an antenna on a new wire by changing layers.
 
-*Grid.* Group centres lie on a square lattice of 150 um pitch over the core, anchored half a pitch in from its corner. In the macro column the only free places are the closed middles of the channels and the strips of rows beside, under and over the macros. Each channel therefore carries one line of groups along its middle, spread evenly at most 180 um apart and half a spacing in from its ends, since its bands reach 65 um to either side of that line. Those groups are placed first. A lattice point whose group would touch a macro, its keep-out or a pin-edge band then moves to the nearest free place within half a pitch, at least 120 um from the groups already placed, and is dropped where none is found. In trial s1 the lattice alone left two lines of groups in one channel, one of them at its mouth, and the global route overflowed 97 times there. The legalizer takes no site under a placement blockage, fixed cells included, so each channel's blockage is split around the groups that stand in it. Groups stay 40 um clear of the four clock pins, where the entry buffers and muxes are fixed later. Every row site outside the channel middles must then lie within 120 um of a group centre (the middle of the group's outline). Sites are sampled every 5 um along the rows and held to 117.5 um. A site out of reach gets a group of its own within reach of it, at the free place farthest from the other groups, and such groups are named by their lattice cell with a letter (c06r10b). The groups are placed and fixed after the rows are cut and before the power grid, so the supply connection reaches them and global placement places the logic around them. The outline is computed before they exist and stays as released. The spare report then judges the placed cells, not the sites, against the same 120 um. On the floorplan of release run r17 this gives 147 groups (20 in the channels, 117 from the lattice and 10 added for reach) with 2,352 cells and 36,540 um2, 2.9% of r17's cell area, and no row site farther than 106.0 um from a group.
+*Grid.* Group centres lie on a square lattice of 150 um pitch over the core, anchored half a pitch in from its corner. In the macro column the only free places are the closed middles of the channels and the strips of rows beside, under and over the macros. Each channel therefore carries one line of groups along its middle, spread evenly at most 180 um apart and half a spacing in from its ends, since its bands reach 65 um to either side of that line. Those groups are placed first. A lattice point whose group would touch a macro, its keep-out or a pin-edge band then moves to the nearest free place within half a pitch, at least 120 um from the groups already placed, and is dropped where none is found. In trial s1 the lattice alone left two lines of groups in one channel, one of them at its mouth, and the global route overflowed 97 times there. The legalizer takes no site under a placement blockage, fixed cells included, so each channel's blockage is split around the groups that stand in it. No lattice or added group stands within 60 um of either end of a channel's closed middle, over the channel's height between the macros (SPARE_MOUTH_KEEPOUT): in trial s2 a group added for reach stood 16 um west of the mouth between u_hist_3 and u_hist_2, and the global route overflowed by one track twice just inside that mouth. Groups stay 40 um clear of the four clock pins, where the entry buffers and muxes are fixed later. Every row site outside the channel middles must then lie within 120 um of a group centre (the middle of the group's outline). Sites are sampled every 5 um along the rows and held to 117.5 um. A site out of reach gets a group of its own within reach of it, at the free place farthest from the other groups, and such groups are named by their lattice cell with a letter (c06r10b). The groups are placed and fixed after the rows are cut and before the power grid, so the supply connection reaches them and global placement places the logic around them. The outline is computed before they exist and stays as released. The spare report then judges the placed cells, not the sites, against the same 120 um. On the floorplan of release run r17 this gives 147 groups (20 in the channels, 117 from the lattice and 10 added for reach) with 2,352 cells and 36,540 um2, 2.9% of r17's cell area, and no row site farther than 106.0 um from a group.
 
 *Ties.* Every input of a spare is on its group's sg13g2_tielo, and every output is open. The spare flop therefore sits in reset with its clock, data and scan inputs low, and it is in no scan chain. The tie-high's output stays open as the group's logic one, for a fix that needs it (releasing the flop's reset, or a NAND used as an inverter). The spare instances and their tie nets are marked do-not-touch in the database once the power grid's global connection has reached their supply pins, since that connection skips marked instances. From then on the repairs, the tree builder, the hold repair, buffer removal and the ECO stage leave them alone, and our own scripts that walk instances skip every name that starts with spare\_. Names carry the group and the kind, for example spare_c03r11_nand2_1 in column 3, row 11 of the lattice, and spare_k2n0_flop_0 in the third channel from the south.
 
