@@ -3,7 +3,7 @@ Suining-TPI integration notes
 
 Suining-TPI is placed four times on the acquisition ASIC, once for each channel. Every copy is the same hard block, one flat layout in IHP SG13G2 with ten SRAM macros, its signals on Metal1 to Metal5 and its supply pins on TopMetal1. These notes give what the chip must provide around each copy and what the block's views assume of it. The ports and registers are specified in the interface specification and the structure in the plan.
 
-The figures here come from run r17, the release run of release 1.1 (runs/release_r17.rst), whose views passed their own check. The block is signed off in release 1.2: its release run r18 (commit 3b0bd89, runs/release_r18.rst) ended SIGNOFF PASS, wrote the same views and passed their check, and repeated r17's figures. The SRAM clock lead of three history macros is missed and stays open (see the README). Where a figure was measured on an earlier run only, its row names that run. Each table names its run in a column or in the line above it.
+The figures here come from run r17, the release run of release 1.1 (runs/release_r17.rst), whose views passed their own check. The block is signed off in release 1.2: its release run r18 (commit 3b0bd89, runs/release_r18.rst) ended SIGNOFF PASS, wrote the same views and passed their check, and repeated r17's figures. The SRAM clock lead of three history macros is missed and stays open (see the README). The main line after release 1.2 adds spare cells (section Spare cells below); their release run r20 (runs/release_r20.rst) missed the clock slew limit at two registers and is not signed off, so every figure outside that section is still release 1.2's. Where a figure was measured on an earlier run only, its row names that run. Each table names its run in a column or in the line above it.
 
 Outline and placement
 ---------------------
@@ -294,6 +294,82 @@ test_mode must be 0 in functional operation, and scan_en with it. In test mode s
      - r17, make scan-sim
 
 In run r11 the APB outputs changed up to 0.85 ns earlier in shift mode than their 0 ns hold budget allows, because the pclk tree reached its registers 1.4 ns before the scan_clk mean arrival that the budget counts from. From run r13 on, scan_clk reaches the clk_sys and pclk trees through buffer legs that bring them to the clk_smp tree's mean arrival, and the outputs meet their shift-mode hold at every corner. The APB inputs missed hold in shift mode by up to 0.134 ns at slow in r13 before its ECO stage. In r17 every path meets hold in shift mode at every corner (+0.109 ns or more), the ports included.
+
+Spare cells
+-----------
+
+From the next release each copy carries 144 groups of spare cells for metal-only fixes, fixed on a lattice of 150 um over the standard-cell region and on one line along each closed channel between the SRAMs (doc/plan.rst, section Spare cells). Every spare input is on its group's sg13g2_tielo, every output is open, and the spare flops are in reset and in no scan chain. Their instance names are spare_<group>_<kind>_<n>, for example spare_c03r11_nand2_1 and spare_k2n0_flop_0, and the tie nets are spare_<group>_lo. A fix in one copy is a fix in all four, since the copies share their masks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - area (um2)
+     - farthest placed cell from a spare of the kind (um)
+   * - flop
+     - sg13g2_sdfrbpq_1
+     - 144
+     - 9,145
+     - 117.3
+   * - buf
+     - sg13g2_buf_4
+     - 144
+     - 2,090
+     - 116.9
+   * - delay
+     - sg13g2_dlygate4sd3_1
+     - 288
+     - 4,703
+     - 115.9
+   * - nand2
+     - sg13g2_nand2_2
+     - 288
+     - 3,135
+     - 117.5
+   * - nor2
+     - sg13g2_nor2_2
+     - 288
+     - 3,135
+     - 117.1
+   * - inv
+     - sg13g2_inv_4
+     - 288
+     - 3,135
+     - 115.9
+   * - mux2
+     - sg13g2_mux2_2
+     - 144
+     - 2,874
+     - 117.3
+   * - xor2
+     - sg13g2_xor2_1
+     - 144
+     - 2,090
+     - 116.1
+   * - a21oi
+     - sg13g2_a21oi_2
+     - 144
+     - 2,090
+     - 117.5
+   * - o21ai
+     - sg13g2_o21ai_1
+     - 144
+     - 1,306
+     - 116.9
+   * - tielo, tiehi
+     - sg13g2_tielo, sg13g2_tiehi
+     - 144 each
+     - 1,045 each
+     - 117.5, 117.3
+   * - total
+     -
+     - 2,304
+     - 35,794 (2.88% of the other standard cells)
+     - 116.7 to the nearest group centre (at most 120)
+
+The figures are the spare report's (flow/spare_report.py, `make spare-report`) on the routed base database of run r20 (runs/release_r20.rst), the release run attempted for release 1.3, which missed the clock slew limit at two registers and is not signed off. The spare report on r20's final database, after the ECO stage, gave the same counts, areas and distances (2.84% of that database's 1,259,486 um2 of other standard cells).
 
 Estimates
 ---------

@@ -186,6 +186,42 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - not run
      - not recorded
      - spare_trials.rst
+   * - r19
+     - fresh clone of cca1607, stopped in its tree stage after 11 minutes so that the release run could carry --record
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not recorded
+     - release_r20.rst
+   * - r20
+     - release run of release 1.3 from a fresh clone of cca1607 (144 spare groups): GDS, ECO stage (three rounds), sign-off SIGNOFF FAIL on clock slew at two register pins (161.8 ps at typical against 150 ps), own checks, views; not a release
+     - extracted: +0.010 ns func slow (routed base -0.814 ns), every mode and corner met
+     - 0.00 ns
+     - +0.117 ns func fast, every mode and corner met
+     - 0 (global route), 0 router violations, 0 antenna nets
+     - main rules clean
+     - 1.295 mm2
+     - release_r20.rst
+   * - s3
+     - trial beside r20: the same commit with the fitted wire model (flow/set_rc.tcl), to the ECO stage's end at four threads, then sign-off
+     - extracted: routed base -0.391 ns, +0.088 ns after the ECO stage (own extraction)
+     - 0.00 ns
+     - +0.109 ns (own extraction)
+     - 0 (global route)
+     - sign-off running when this row was written
+     - not recorded
+     - spare_trials.rst
+   * - t1
+     - trial on a copy of r20's build: the two register clock pins over the slew limit moved to the nearest leaf buffer's net, one ECO route round, sign-off
+     - sign-off running when this row was written
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - spare_trials.rst
 
 The trial runs past placement (c1 to c3 for the clock trees, g1 to g3 for global route) are on the placement of r5 and have their own record, cts_trial.rst. The best of them, c3, reached setup -0.156 ns (TNS -0.67 ns) and hold +0.050 ns after the tree, with hold buffers at 1.88% of the cell area, and a quick global route of it overflowed 916 times.
 

@@ -44,3 +44,65 @@ s2 placed 147 groups of the second make-up (20 on the channel lines, 117 on the 
 flow/congestion_report.tcl placed both overflows between u_hist_3 and u_hist_2, in the tiles at x 979 to 986 um, y 1138 to 1145 and 1224 to 1231 um: 15 to 50 um inside the channel's mouth (the macro column's west edge is at x 964.3 um), one over capacity each (18 of 17 and 22 of 21 tracks). The group c06r07b, added for reach, stands 16 to 52 um west of that mouth on the channel's middle line (x 912 to 948 um, y 1209.6 um), in the path of the wires that leave the channel to the west.
 
 Not yet tried: a keep-out at each channel's mouth for lattice and added groups (the channel's span in y, some tens of um west of the column), so that the reach is made up farther west. Since s2 also changed the wire model, its effect and the spares' on this margin of two tracks have not been told apart.
+
+Mouth keep-out: r20 and s3
+--------------------------
+
+Both runs place the groups with the mouth keep-out of doc/plan.rst (section Spare cells): no lattice or added group within 60 um of either end of a closed channel middle. That gives 144 groups (20 in the channels, 117 from the lattice, 7 added for reach), 2,304 cells of 35,794 um2, and no row site farther than 117.2 um from a group centre. r20 is the release run of release 1.3 (runs/release_r20.rst), on the platform's wire model, at eight threads. s3 is the same commit with the wire model of flow/set_rc.tcl (below) in placement, the tree, repair and global route, at four threads, run to the ECO stage beside r20 to tell the wire model's effect apart from the spares'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r20 (platform wire model)
+     - s3 (fitted wire model)
+   * - placement, worst setup / TNS (estimate, slow)
+     - -0.04 / -0.05 ns
+     - -0.01 / -0.01 ns
+   * - tree, worst setup / TNS / hold (estimate)
+     - -0.00 / -0.00 / +0.05 ns
+     - 0.00 / 0.00 / +0.05 ns
+   * - hold buffers at the tree
+     - 1,073
+     - 932
+   * - global route, overflow
+     - 0
+     - 0
+   * - global route, wire length
+     - 5.85 m
+     - 5.83 m
+   * - global route, worst setup before / after its repair (estimate)
+     - -0.459 / +0.006 ns
+     - -0.174 / +0.003 ns
+   * - routed base, extracted (sign-off's rules), slow: worst setup / TNS
+     - -0.814 / -31.98 ns
+     - -0.391 / -7.40 ns
+   * - routed base, extracted, slow: worst hold / TNS
+     - -0.126 / -3.13 ns
+     - -0.005 / -0.005 ns
+
+The groups with the mouth keep-out routed globally without overflow on both wire models, so the overflow of s2 came from the group at the mouth. The spares cost the placement little: r20's estimates at placement and after the tree are within 0.04 ns of r17's, and the tree needed fewer hold buffers (1,073 against 1,247).
+
+Wire model
+----------
+
+The platform's wire model, which placement, the tree builder, repair and global route use for their estimates, gives Metal2 to Metal5 1.4 to 10 times the resistance of the model fitted to sign-off's extraction of r17's routed layout (Metal2 ten times, Metal3 3.5 times), Metal5 less than half its capacitance, and Via1 to Via4 a tenth of their resistance. In r17 and again in r20 the routed base therefore stood about 0.8 to 0.9 ns worse once extracted than the repair at global route had left it (r17: -0.901 ns, r20: -0.814 ns, TNS -31.98 ns), and the ECO stage had to make up the difference in detailed-route rounds. flow/set_rc.tcl holds that fitted model: layer by layer and for each corner, resistance and capacitance from the kit's extraction rules, the capacitance scaled by corner (1.0, 0.893 and 0.786 at slow, typical and fast), 20 ohm a cut on Via1 to Via4, and Metal2's capacitance lowered to make up for global route's longer Metal2 estimate, as its header says.
+
+In s3, with that model, global route started its repair from -0.174 ns instead of -0.459 ns, and the routed base stood at -0.391 ns (TNS -7.40 ns) once extracted, against r20's -0.814 ns (TNS -31.98 ns), with hold nearly met before the ECO stage (-0.005 ns against -0.126 ns). The gap between the last estimate and the extraction thus fell from 0.82 ns to 0.39 ns. What remains is not yet traced. The model is on the main line after release 1.3 and has not been through a release run: release 1.3 (r20) was built on the platform's model.
+
+Clock slew at two registers: t1
+-------------------------------
+
+The release run r20 failed one sign-off item: two SRAM read registers in the channel between u_hist_3 and u_hist_2 hang directly on nets of the tree's last level whose buffers stand 667 and 873 um west of them, and their clock slew at typical is 161.8 and 159.4 ps against 150 ps (runs/release_r20.rst). flow/eco_clock_sinks.tcl finds every register clock pin at 90% of that limit or more on the ECO layout's own typical extraction, in a session of the typical corner alone, and moves it to the net of the nearest clock buffer on the same net that has fewer than eight sinks, so that the register joins the leaf level of its own branch. Only the two nets' wires change. The script writes eco_repaired.odb, which one round of the ECO stage's route, report, GDS and extraction (flow/eco_route.tcl and the make recipe's round) turns into a new eco/6_final.odb.
+
+Trial t1 ran it on a copy of r20's build folder at 23:08 UTC:
+
+.. code-block:: text
+
+   eco clock: u_history.read_data\[121\]$_DFF_P_/CLK moved from clknet_7_59__leaf_smp_clock_regs to clknet_leaf_314_smp_clock_regs, 19.6 um away
+   eco clock: u_history.read_data\[89\]$_DFF_P_/CLK moved from clknet_7_62__leaf_smp_clock_regs to clknet_leaf_306_smp_clock_regs, 26.3 um away
+   eco clock: 4 nets touched, their wires removed
+
+The round's route and extraction gave the same figures as r20's last round (setup +0.010 ns at slow, hold +0.117 ns at fast, no pin over a limit). Its sign-off run was still going when this record was written.
+
+The script is not yet a step of the ECO stage, so a clean build does not run it. The next release run needs it as the last round of that stage.
