@@ -174,7 +174,7 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist R
 read_db $results/$stage.odb
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-source $platform/setRC.tcl
+source flow/set_rc.tcl
 
 # PARASITICS
 # Extracted ones where a file is given, else estimated from placement.

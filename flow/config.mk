@@ -105,6 +105,9 @@ export SPARE_PIN_KEEPOUT  = 40
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # PLACEMENT
+# Wire model of placement, tree, repair and global route, fitted layer by
+# layer to sign-off's extraction (flow/set_rc.tcl).
+export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/set_rc.tcl
 export PLACE_DENSITY          = 0.60
 # Timing-driven global placement stays off with scan flops on IHP.
 export GPL_TIMING_DRIVEN      = 0

@@ -35,7 +35,7 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist R
   read_liberty -corner fast $sram_libs/${macro}_fast_1p32V_m55C.lib
 }
 read_db $database
-source $platform/setRC.tcl
+source flow/set_rc.tcl
 
 # PARASITICS, THEN CONSTRAINTS
 # Nets that the repair session made are estimated from placement; all others

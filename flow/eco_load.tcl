@@ -36,7 +36,7 @@ set threads [sta::thread_count]
 sta::set_thread_count 1
 read_sdc constraints/flow.sdc
 sta::set_thread_count $threads
-source $platform/setRC.tcl
+source flow/set_rc.tcl
 puts [format "eco: %s loaded in %d s" $results/6_final.odb [expr {[clock seconds] - $started}]]
 
 # Sign-off's SPEF names flat instances with a slash in them, so the divider

@@ -15,7 +15,7 @@ foreach lib [glob $sram_libs/*_fast_1p32V_m55C.lib] {
 }
 read_db $results/$stage.odb
 read_sdc constraints/flow.sdc
-source $platform/setRC.tcl
+source flow/set_rc.tcl
 estimate_parasitics -placement
 
 # TIMING

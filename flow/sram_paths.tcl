@@ -33,7 +33,7 @@ if {![file exists $results/$stage.odb]} { fail_report "no database $results/$sta
 read_db $results/$stage.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/set_rc.tcl
 if {[info exists ::env(SRAM_SPEF)] && $::env(SRAM_SPEF) ne ""} {
   if {![file exists $::env(SRAM_SPEF)]} { fail_report "no parasitics $::env(SRAM_SPEF)" }
   read_spef $::env(SRAM_SPEF)

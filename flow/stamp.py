@@ -21,7 +21,7 @@ STAGES = {
     },
     "place": {
         "after": "floorplan",
-        "files": ["flow/sram_registers.tcl", "flow/place.tcl"],
+        "files": ["flow/sram_registers.tcl", "flow/place.tcl", "flow/set_rc.tcl"],
         "sections": ["PLACEMENT"],
     },
 }

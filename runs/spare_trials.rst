@@ -88,7 +88,7 @@ Wire model
 
 The platform's wire model, which placement, the tree builder, repair and global route use for their estimates, gives Metal2 to Metal5 1.4 to 10 times the resistance of the model fitted to sign-off's extraction of r17's routed layout (Metal2 ten times, Metal3 3.5 times), Metal5 less than half its capacitance, and Via1 to Via4 a tenth of their resistance. In r17 and again in r20 the routed base therefore stood about 0.8 to 0.9 ns worse once extracted than the repair at global route had left it (r17: -0.901 ns, r20: -0.814 ns, TNS -31.98 ns), and the ECO stage had to make up the difference in detailed-route rounds. flow/set_rc.tcl holds that fitted model: layer by layer and for each corner, resistance and capacitance from the kit's extraction rules, the capacitance scaled by corner (1.0, 0.893 and 0.786 at slow, typical and fast), 20 ohm a cut on Via1 to Via4, and Metal2's capacitance lowered to make up for global route's longer Metal2 estimate, as its header says.
 
-In s3, with that model, global route started its repair from -0.174 ns instead of -0.459 ns, and the routed base stood at -0.391 ns (TNS -7.40 ns) once extracted, against r20's -0.814 ns (TNS -31.98 ns), with hold nearly met before the ECO stage (-0.005 ns against -0.126 ns). The gap between the last estimate and the extraction thus fell from 0.82 ns to 0.39 ns. What remains is not yet traced. The model is on the main line after release 1.3 and has not been through a release run: release 1.3 (r20) was built on the platform's model.
+In s3, with that model, global route started its repair from -0.174 ns instead of -0.459 ns, and the routed base stood at -0.391 ns (TNS -7.40 ns) once extracted, against r20's -0.814 ns (TNS -31.98 ns), with hold nearly met before the ECO stage (-0.005 ns against -0.126 ns). The gap between the last estimate and the extraction thus fell from 0.82 ns to 0.39 ns. What remains is not yet traced. s3 then ended its ECO stage in two rounds instead of r20's three, at +0.088 ns setup and +0.109 ns hold on its own extraction (r20: +0.010 and +0.117 ns), although its first round added more hold cells (1,097 against 755). The model is on the main line from the commit after r20's records; r20 used the platform's model, and no release run has used the fitted one yet.
 
 Clock slew at two registers: t1
 -------------------------------
