@@ -209,18 +209,18 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - extracted: routed base -0.391 ns, +0.088 ns after the ECO stage (own extraction)
      - 0.00 ns
      - +0.109 ns (own extraction)
-     - 0 (global route)
-     - sign-off running when this row was written
-     - not recorded
+     - 0 (global route), 0 router violations
+     - main rules clean; sign-off: 29 groups passed, record failed on the area and excepted endpoints that the spares move (no --record)
+     - 1.298 mm2
      - spare_trials.rst
    * - t1
      - trial on a copy of r20's build: the two register clock pins over the slew limit moved to the nearest leaf buffer's net, one ECO route round, sign-off
-     - sign-off running when this row was written
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
+     - extracted: +0.010 ns func slow (r20's)
+     - 0.00 ns
+     - +0.117 ns func fast (r20's)
+     - 0 router violations, 0 antenna nets
+     - main rules clean; sign-off: 29 groups passed, clocks among them (115.1 ps), record failed on the area and excepted endpoints that the spares move (no --record)
+     - 1.295 mm2
      - spare_trials.rst
 
 The trial runs past placement (c1 to c3 for the clock trees, g1 to g3 for global route) are on the placement of r5 and have their own record, cts_trial.rst. The best of them, c3, reached setup -0.156 ns (TNS -0.67 ns) and hold +0.050 ns after the tree, with hold buffers at 1.88% of the cell area, and a quick global route of it overflowed 916 times.

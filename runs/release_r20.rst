@@ -88,7 +88,7 @@ Both pins over the limit are SRAM read registers in the pin-edge band of the cha
    u_history.read_data[121]$_DFF_P_/CLK      161.8   clknet_7_59__leaf_smp_clock_regs  (899, 1111)
    u_history.read_data[89]$_DFF_P_/CLK       159.4   clknet_7_62__leaf_smp_clock_regs  (751, 1168)
 
-Each register hangs directly on a net of the tree's last level, whose buffer stands west of the macro column (its west edge is at x 964 um) while its loads, three or four leaf buffers and the register, lie 550 to 870 um east of it, at x 1515 to 1637 um. read_data[121]'s net carries 0.18 pF of wire. The tree database (4_cts.odb) already has that structure, so the tree builder and its legalization made it, not the ECO stage, which keeps clock nets out of repair. On the same database 27 registers hang on such a net more than 150 um (Manhattan) from its buffer, 6 of them more than 500 um; only these two reach 150 ps. Whether the spares made the band's free sites scarcer than in r17, so that the buffer was legalized that far, was not traced: r17's database is lost. Two clock gate copies on clknet_7_47__leaf_smp_clock stand at 151.6 and 152.2 ps at typical as well; sign-off's slew item counts only the 8,850 register pins.
+Each register hangs directly on a net of the tree's last level, whose buffer stands west of the macro column (its west edge is at x 964 um) while its loads, three or four leaf buffers and the register, lie 550 to 870 um east of it, at x 1515 to 1637 um. read_data[121]'s net carries 0.18 pF of wire. The tree database (4_cts.odb) already has that structure, so the tree builder and its legalization made it, not the ECO stage, which keeps clock nets out of repair. On the same database 27 registers hang on such a net more than 150 um (Manhattan) from its buffer, 6 of them more than 500 um; only these two reach 150 ps. Whether the spares made the band's free sites scarcer than in r17, so that the buffer was legalized that far, was not traced: r17's database is lost. Two clock gate copies on clknet_7_47__leaf_smp_clock stand at 151.6 and 152.2 ps at typical as well; sign-off's slew item counts only the 8,850 register pins. The same probe over the SRAM clock pins found one more: u_pipe_0.u_phase_1/u_macro/A_CLK at 162.8 ps at typical, driven by the last buffer of its own SRAM clock chain at (903, 2174) um, west of the macro column. Sign-off does not judge SRAM clock pins against the 150 ps, and no own check does either, so this is a weakness of the checks as well as a miss of the layout; it is listed here and not yet covered.
 
 The fix tried after the run (trial t1, runs/spare_trials.rst) moves each register clock pin at 90% of the limit or more to the nearest leaf buffer's net on the same net, a wire-only change in the ECO stage's last round.
 

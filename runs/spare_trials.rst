@@ -88,7 +88,7 @@ Wire model
 
 The platform's wire model, which placement, the tree builder, repair and global route use for their estimates, gives Metal2 to Metal5 1.4 to 10 times the resistance of the model fitted to sign-off's extraction of r17's routed layout (Metal2 ten times, Metal3 3.5 times), Metal5 less than half its capacitance, and Via1 to Via4 a tenth of their resistance. In r17 and again in r20 the routed base therefore stood about 0.8 to 0.9 ns worse once extracted than the repair at global route had left it (r17: -0.901 ns, r20: -0.814 ns, TNS -31.98 ns), and the ECO stage had to make up the difference in detailed-route rounds. flow/set_rc.tcl holds that fitted model: layer by layer and for each corner, resistance and capacitance from the kit's extraction rules, the capacitance scaled by corner (1.0, 0.893 and 0.786 at slow, typical and fast), 20 ohm a cut on Via1 to Via4, and Metal2's capacitance lowered to make up for global route's longer Metal2 estimate, as its header says.
 
-In s3, with that model, global route started its repair from -0.174 ns instead of -0.459 ns, and the routed base stood at -0.391 ns (TNS -7.40 ns) once extracted, against r20's -0.814 ns (TNS -31.98 ns), with hold nearly met before the ECO stage (-0.005 ns against -0.126 ns). The gap between the last estimate and the extraction thus fell from 0.82 ns to 0.39 ns. What remains is not yet traced. s3 then ended its ECO stage in two rounds instead of r20's three, at +0.088 ns setup and +0.109 ns hold on its own extraction (r20: +0.010 and +0.117 ns), although its first round added more hold cells (1,097 against 755). The model is on the main line from the commit after r20's records; r20 used the platform's model, and no release run has used the fitted one yet.
+In s3, with that model, global route started its repair from -0.174 ns instead of -0.459 ns, and the routed base stood at -0.391 ns (TNS -7.40 ns) once extracted, against r20's -0.814 ns (TNS -31.98 ns), with hold nearly met before the ECO stage (-0.005 ns against -0.126 ns). The gap between the last estimate and the extraction thus fell from 0.82 ns to 0.39 ns. What remains is not yet traced. s3 then ended its ECO stage in two rounds instead of r20's three, at +0.088 ns setup and +0.109 ns hold on its own extraction (r20: +0.010 and +0.117 ns), although its first round added more hold cells (1,097 against 755). s3's build then went through `signoff run signoff/suining_tpi.toml -j 6` (not a fresh clone, and without --record): SIGNOFF FAIL with 29 groups passed and only record failed, on the cell area (1.2984e6 um2 against the recorded 1.243e6) and the excepted endpoints (354 against 358), the figures that the spares move and that a release run with --record renews. clocks passed 16 of 16 there (clock slew 107.9 ps at typical), as did slack (setup +0.087764 ns, hold +0.108719 ns), electrical, routing, antenna, drc, lvs, ir (0.43%), power (86.635 mW) and the rest. So the clock slew that r20 missed did not occur on s3's tree, which the wire model placed differently. The model is on the main line from the commit after r20's records; r20 used the platform's model, and no release run has used the fitted one yet.
 
 Clock slew at two registers: t1
 -------------------------------
@@ -103,6 +103,6 @@ Trial t1 ran it on a copy of r20's build folder at 23:08 UTC:
    eco clock: u_history.read_data\[89\]$_DFF_P_/CLK moved from clknet_7_62__leaf_smp_clock_regs to clknet_leaf_306_smp_clock_regs, 26.3 um away
    eco clock: 4 nets touched, their wires removed
 
-The round's route and extraction gave the same figures as r20's last round (setup +0.010 ns at slow, hold +0.117 ns at fast, no pin over a limit). Its sign-off run was still going when this record was written.
+The round's route and extraction gave the same figures as r20's last round (setup +0.010 ns at slow, hold +0.117 ns at fast, no pin over a limit). `signoff run signoff/suining_tpi.toml -j 8` on t1's build (without --record) then ended SIGNOFF FAIL with 29 groups passed and only record failed, on the same two figures as s3 (cell area 1.2953e6 um2 against the recorded 1.243e6, excepted endpoints 354 against 358), which the spares move. clocks passed 16 of 16 with a worst register clock slew of 115.1 ps at typical (r20: 161.8 ps); setup +0.009977 ns and hold +0.117118 ns equal r20's, and routing, drc, lvs, antenna, electrical, equivalence and the gate-level simulation passed. So the move clears r20's only sign-off miss without touching timing elsewhere. It does not reach the SRAM clock pin u_pipe_0.u_phase_1/u_macro/A_CLK at 162.8 ps (runs/release_r20.rst), which has no leaf buffer to move to and which sign-off does not judge.
 
 The script is not yet a step of the ECO stage, so a clean build does not run it. The next release run needs it as the last round of that stage.

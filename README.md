@@ -8,7 +8,7 @@ Routed block of the release run r17 after its ECO stage (cells coloured by unit,
 
 ## Status
 
-Release 1.2 is commit 3b0bd89, built by run r18 (runs/release_r18.rst): one `make signoff` from a fresh clone with an empty build folder, which also wrote the hand-off views and checked them. The block is signed off: the sign-off command ended SIGNOFF PASS for suining_tpi with the specification's limits (30 passed; frozen, rebuilt, levels and faults not applicable), and `signoff run --release` on the same build printed SIGNOFF PASS as well. Release 1.2 differs from release 1.1 (commit c4856f1, run r17, tag v1.1, runs/release_r17.rst) only in the limits, which now budget scan_in and scan_out in mode func, and in the pending list; r18's figures equal r17's. The commits after 3b0bd89 on the main line add spare cells for metal-only fixes (doc/plan.rst, section Spare cells). Their release run r20 (a fresh clone of commit cca1607, runs/release_r20.rst) ended SIGNOFF FAIL on two items of one group (clocks, the same pins in modes func and shift): the clock slew at two SRAM read registers, 161.8 and 159.4 ps at typical against 150 ps, which the tree builder hung directly on nets of its last level 550 to 870 um from their buffers. Every other group passed, setup at +0.010 ns and hold at +0.117 ns among them. Release 1.3 is therefore not made, and the signed-off layout is still release 1.2's. A fix (moving such a register to the nearest leaf buffer's net in the ECO stage) is in trial (runs/spare_trials.rst, trial t1) and is not yet part of the flow. The main line also carries, from the commit after r20's records, the wire model of trial s3 (flow/set_rc.tcl) for placement, the tree, repair and global route, which r20 did not use: in s3 the routed base stood at -0.391 ns once extracted against r20's -0.814 ns, and its sign-off passed the clocks group (runs/spare_trials.rst). No release run has used it yet.
+Release 1.2 is commit 3b0bd89, built by run r18 (runs/release_r18.rst): one `make signoff` from a fresh clone with an empty build folder, which also wrote the hand-off views and checked them. The block is signed off: the sign-off command ended SIGNOFF PASS for suining_tpi with the specification's limits (30 passed; frozen, rebuilt, levels and faults not applicable), and `signoff run --release` on the same build printed SIGNOFF PASS as well. Release 1.2 differs from release 1.1 (commit c4856f1, run r17, tag v1.1, runs/release_r17.rst) only in the limits, which now budget scan_in and scan_out in mode func, and in the pending list; r18's figures equal r17's. The commits after 3b0bd89 on the main line add spare cells for metal-only fixes (doc/plan.rst, section Spare cells). Their release run r20 (a fresh clone of commit cca1607, runs/release_r20.rst) ended SIGNOFF FAIL on two items of one group (clocks, the same pins in modes func and shift): the clock slew at two SRAM read registers, 161.8 and 159.4 ps at typical against 150 ps, which the tree builder hung directly on nets of its last level 550 to 870 um from their buffers. Every other group passed, setup at +0.010 ns and hold at +0.117 ns among them. Release 1.3 is therefore not made, and the signed-off layout is still release 1.2's. A fix, flow/eco_clock_sinks.tcl, moves such a register to the nearest leaf buffer's net; on a copy of r20's build (trial t1) it brought the worst register clock slew to 115.1 ps and sign-off then failed only its record check, on the area and excepted endpoints that the spares move (runs/spare_trials.rst). It is not yet a step of the ECO stage, so a clean build does not run it. The main line also carries, from the commit after r20's records, the wire model of trial s3 (flow/set_rc.tcl) for placement, the tree, repair and global route, which r20 did not use: in s3 the routed base stood at -0.391 ns once extracted against r20's -0.814 ns, and its sign-off passed every group but record, clocks included (runs/spare_trials.rst). No release run has used it yet.
 
 - Signed off by the sign-off command in r18 (the same figures as r17): setup, hold, recovery and removal in modes func and shift at the slow, typical and fast corners on the extracted layout (worst setup +0.095 ns and recovery +0.089 ns at func slow, worst hold +0.085 ns at func fast), clock slew and port skew, slew, capacitance and fanout, DRC (main rules), LVS, antennas, routing, IR drop, power, placement, the outline goal, crossings, equivalence, the bench, coverage, mutants and the gate-level simulation.
 - sdc passes 25 of 25 items in r18: the limits' func-mode budgets for the scan ports (input 0 to 3.3 ns, output 0 to 4.2 ns) match the func SDC.
