@@ -93,7 +93,7 @@ In s3, with that model, global route started its repair from -0.174 ns instead o
 Clock slew at two registers: t1
 -------------------------------
 
-The release run r20 failed one sign-off item: two SRAM read registers in the channel between u_hist_3 and u_hist_2 hang directly on nets of the tree's last level whose buffers stand 667 and 873 um west of them, and their clock slew at typical is 161.8 and 159.4 ps against 150 ps (runs/release_r20.rst). flow/eco_clock_sinks.tcl finds every register clock pin at 90% of that limit or more on the ECO layout's own typical extraction, in a session of the typical corner alone, and moves it to the net of the nearest clock buffer on the same net that has fewer than eight sinks, so that the register joins the leaf level of its own branch. Only the two nets' wires change. The script writes eco_repaired.odb, which one round of the ECO stage's route, report, GDS and extraction (flow/eco_route.tcl and the make recipe's round) turns into a new eco/6_final.odb.
+The release run r20 failed two sign-off items, the clock slew in modes func and shift at the same pins: two SRAM read registers in the channel between u_hist_3 and u_hist_2 hang directly on nets of the tree's last level whose buffers stand 667 and 873 um west of them, and their clock slew at typical is 161.8 and 159.4 ps against 150 ps (runs/release_r20.rst). flow/eco_clock_sinks.tcl finds every register clock pin at 90% of that limit or more on the ECO layout's own typical extraction, in a session of the typical corner alone, and moves it to the net of the nearest clock buffer on the same net that has fewer than eight sinks, so that the register joins the leaf level of its own branch. Only the wires of the nets it touches change. The script writes eco_repaired.odb, which one round of the ECO stage's route, report, GDS and extraction (flow/eco_route.tcl and the make recipe's round) turns into a new eco/6_final.odb.
 
 Trial t1 ran it on a copy of r20's build folder at 23:08 UTC:
 
