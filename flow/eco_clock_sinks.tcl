@@ -1,4 +1,4 @@
-# CLOCK SINKS ON LONG TREE NETS (trial, not yet part of the ECO stage)
+# CLOCK SINKS ON LONG TREE NETS (the ECO stage's last round, flow/flow.mk)
 # The tree builder hangs some registers directly on a net of its last level,
 # whose buffer the legalizer may have moved hundreds of um away from its loads
 # (run r20: u_history.read_data[121] at 667 um, 161.8 ps of clock slew at
@@ -117,7 +117,11 @@ foreach line $lines {
       set best_distance $distance
     }
   }
-  if {$best eq ""} { error "eco clock: no leaf buffer with room on [$net getName] for $pin" }
+  if {$best eq ""} {
+    # Left as it is; sign-off's clock slew item still judges the pin.
+    puts "eco clock: NOT MOVED $pin, no leaf buffer with room on [$net getName]"
+    continue
+  }
   $iterm disconnect
   $iterm connect $best
   puts [format "eco clock: %s moved from %s to %s, %.1f um away" $pin [$net getName] [$best getName] $best_distance]
@@ -125,6 +129,10 @@ foreach line $lines {
     if {[$changed getWire] ne "NULL"} { odb::dbWire_destroy [$changed getWire] }
     lappend touched [$changed getName]
   }
+}
+if {![llength $touched]} {
+  puts "eco clock: no sink could move, the layout stays as it is"
+  exit
 }
 puts "eco clock: [llength [lsort -unique $touched]] nets touched, their wires removed"
 global_route -end_incremental -congestion_report_file $eco_reports/congestion_eco_clock.rpt

@@ -136,6 +136,18 @@ ECO_RUN = bash -o pipefail -c
 # Further rounds on the extracted eco layout (flow/eco_margin.tcl), each only
 # while a pin stands at its limit share after the last route
 ECO_MARGIN_ROUNDS = 2 3
+# Last round (flow/eco_clock_sinks.tcl): register clock pins at 90% of the
+# clock slew limit or more at typical move to the nearest leaf buffer's net,
+# and the layout is routed and reported again only when one moved
+ECO_CLOCK_ROUND = rm -f $(ECO_RESULTS)/eco_repaired.odb; \
+	  FLOW_WORK=$(FLOW_WORK) ECO_CLOCK_STEP=find openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_clock_sinks.tcl; \
+	  FLOW_WORK=$(FLOW_WORK) ECO_CLOCK_STEP=apply openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_clock_sinks.tcl; \
+	  if test -e $(ECO_RESULTS)/eco_repaired.odb; then \
+	  FLOW_WORK=$(FLOW_WORK) FILL_CELLS="$(ECO_FILL_CELLS)" openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_route.tcl; \
+	  $(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds; \
+	  FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash flow/rename_nets.tcl; \
+	  FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_report.tcl; \
+	  fi
 
 .PHONY: eco
 eco: $(ECO_LOG)
@@ -164,4 +176,10 @@ $(ECO_LOG): $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.hash
 	  FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash flow/rename_nets.tcl; \
 	  FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_report.tcl; \
 	done) 2>&1 | tee -a $@.part'
+	$(ECO_RUN) 'time (set -e; $(ECO_CLOCK_ROUND)) 2>&1 | tee -a $@.part'
 	mv $@.part $@
+
+# The last round alone, on a build whose ECO stage has run
+.PHONY: eco-clock-round
+eco-clock-round:
+	$(ECO_RUN) 'set -e; $(ECO_CLOCK_ROUND)'
