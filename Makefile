@@ -4,7 +4,7 @@ THREADS ?= 8
 MUTANT_THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all ci check bench mutants coverage early floorcheck floorcheck-bad sparecheck model signoff own-checks own-checks-bad clean
+.PHONY: all ci check bench mutants coverage early floorcheck floorcheck-bad sparecheck layerxor-bad model signoff own-checks own-checks-bad clean
 
 all: ci
 
@@ -47,7 +47,12 @@ floorcheck-bad: floorplan
 sparecheck: place
 	$(MAKE) --no-print-directory spare-report FLOW_STAGE=3_place
 
-ci: check mutants coverage xsim xsim-bad claims-bad early floorcheck floorcheck-bad sparecheck
+# The base-layer XOR of a metal-only fix (flow/layer_xor.py) on generated
+# layouts: passes a metal change, fails a moved cell
+layerxor-bad:
+	tests/cases/layer_xor/run.sh
+
+ci: check mutants coverage xsim xsim-bad claims-bad early floorcheck floorcheck-bad sparecheck layerxor-bad
 
 # SIGN-OFF
 # The whole layout to GDS through the ECO stage, every check of the sign-off command in both modes
