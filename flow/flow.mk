@@ -183,3 +183,28 @@ $(ECO_LOG): $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.hash
 .PHONY: eco-clock-round
 eco-clock-round:
 	$(ECO_RUN) 'set -e; $(ECO_CLOCK_ROUND)'
+
+# METAL-ONLY FIX TRIAL (flow/spare_fix.tcl)
+# On a copy of a build whose ECO stage has run, since it rewrites the eco
+# variant: a functionally neutral fix with a group's spares, routed in metal
+# alone, then the instance lists and the base layers of the GDS compared with
+# the layout before it, and the routed lengths of the touched nets.
+SPARE_FIX_OUT = $(FLOW_WORK)/spare_fix
+.PHONY: spare-fix-trial
+spare-fix-trial:
+	@test "$(SPARE_FIX_COPY)" = 1 || { echo "spare fix: rewrites the eco variant, give SPARE_FIX_COPY=1 on a copy of a build"; exit 1; }
+	@test -f $(ECO_RESULTS)/6_final.gds || { echo "spare fix: no eco layout in $(ECO_RESULTS)"; exit 1; }
+	rm -rf $(SPARE_FIX_OUT) && mkdir -p $(SPARE_FIX_OUT)
+	cp $(ECO_RESULTS)/6_final.gds $(SPARE_FIX_OUT)/before.gds
+	$(ECO_RUN) 'set -e; \
+	  FLOW_WORK=$(FLOW_WORK) SPARE_FIX_STEP=cells SPARE_FIX_CELLS=$(SPARE_FIX_OUT)/cells_before.txt openroad -exit -no_splash flow/spare_fix.tcl; \
+	  FLOW_WORK=$(FLOW_WORK) SPARE_FIX_STEP=find openroad -exit -no_splash -threads $(FLOW_CORES) flow/spare_fix.tcl; \
+	  FLOW_WORK=$(FLOW_WORK) SPARE_FIX_STEP=apply openroad -exit -no_splash -threads $(FLOW_CORES) flow/spare_fix.tcl; \
+	  $(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds; \
+	  FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash flow/rename_nets.tcl; \
+	  FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_report.tcl; \
+	  FLOW_WORK=$(FLOW_WORK) SPARE_FIX_STEP=cells SPARE_FIX_CELLS=$(SPARE_FIX_OUT)/cells_after.txt openroad -exit -no_splash flow/spare_fix.tcl; \
+	  FLOW_WORK=$(FLOW_WORK) SPARE_FIX_STEP=wires openroad -exit -no_splash flow/spare_fix.tcl' 2>&1 | tee $(SPARE_FIX_OUT)/fix.log
+	cmp $(SPARE_FIX_OUT)/cells_before.txt $(SPARE_FIX_OUT)/cells_after.txt && echo "spare fix: every instance kept its master, place, orientation and status"
+	$(ECO_RUN) 'python3 flow/layer_xor.py --before $(SPARE_FIX_OUT)/before.gds --after $(ECO_RESULTS)/6_final.gds --top suining_tpi \
+	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp | tee $(SPARE_FIX_OUT)/layer_xor.log'
