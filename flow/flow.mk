@@ -204,7 +204,8 @@ spare-fix-trial:
 	  FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash flow/rename_nets.tcl; \
 	  FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_report.tcl; \
 	  FLOW_WORK=$(FLOW_WORK) SPARE_FIX_STEP=cells SPARE_FIX_CELLS=$(SPARE_FIX_OUT)/cells_after.txt openroad -exit -no_splash flow/spare_fix.tcl; \
-	  FLOW_WORK=$(FLOW_WORK) SPARE_FIX_STEP=wires openroad -exit -no_splash flow/spare_fix.tcl' 2>&1 | tee $(SPARE_FIX_OUT)/fix.log
+	  FLOW_WORK=$(FLOW_WORK) SPARE_FIX_STEP=wires openroad -exit -no_splash flow/spare_fix.tcl; \
+	  FLOW_WORK=$(FLOW_WORK) SPARE_FIX_STEP=clock openroad -exit -no_splash -threads $(FLOW_CORES) flow/spare_fix.tcl' 2>&1 | tee $(SPARE_FIX_OUT)/fix.log
 	cmp $(SPARE_FIX_OUT)/cells_before.txt $(SPARE_FIX_OUT)/cells_after.txt && echo "spare fix: every instance kept its master, place, orientation and status"
 	$(ECO_RUN) 'python3 flow/layer_xor.py --before $(SPARE_FIX_OUT)/before.gds --after $(ECO_RESULTS)/6_final.gds --top suining_tpi \
 	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp | tee $(SPARE_FIX_OUT)/layer_xor.log'
