@@ -176,7 +176,7 @@ The change of the clock structure, the flow's constraints and the SRAM register 
 Spare cells
 -----------
 
-The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the requirements by a reader who had no part in it, from the plan, the flow scripts and the databases of release run r17, before the first layout with spares. Each row gives the concrete case, the fix and the run or check that covers it. Where no run covers a row yet, the row says so.
+The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the requirements by a reader who had no part in it, from the plan, the flow scripts and the databases of release run r17, before the first layout with spares. Each row gives the concrete case, the fix and the run or check that covers it. Where no run covers a row yet, the row says so. Rows P3, P4, P5 and P8 are covered by trial t2, a functionally neutral fix on a copy of trial s3's layout.
 
 .. list-table::
    :header-rows: 1
@@ -201,17 +201,17 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
      - A fix sent through the ECO stage's repair changes the base layers (in r17 that stage added 743 hold cells and 131 buffers, and the layout holds 371 diodes), and the group had no cell that gives the 0.34 to 0.40 ns of hold that the macro inputs need at fast.
      - serious
      - A fix is a metal-only run with no repair, fill removal or diode, judged with the base layers frozen, and each group carries two sg13g2_dlygate4sd3_1.
-     - the spare report by kind; no trial fix has been made yet, so the procedure itself is not covered by a run
+     - the spare report by kind, and trial t2 (runs/spare_trials.rst, flow/spare_fix.tcl): a fix routed with no repair, fill change or diode left all 427,588 instances as they were, and the layer XOR (flow/layer_xor.py) found no base layer changed. The delay cells were not used in t2
    * - P4
      - A spare flop hung on a clock gate's copy 120 um away takes the copy's output slew past 150 ps at typical and its delay from 0.219 to 0.301 ns at slow, with the clk_smp skew at 0.577 of 0.6 ns.
      - serious
      - A spare flop is clocked only from a free leaf of its tree with fewer than eight sinks, chosen by arrival, with its enable made by the group's mux2.
-     - not covered by a run yet (no trial fix)
+     - trial t2 (runs/spare_trials.rst): a spare flop on a free clk_smp leaf of seven sinks, 78.7 um from the leaf's buffer, with its hold loop through the group's mux2; the leaf's clock slew at typical rose from 22.9 to 24.9 ps and its arrival by 2 ps
    * - P5
      - The database refuses to edit a do-not-touch spare or tie net (ODB-0369, ODB-0370, ODB-0372), and the plan did not say how a fix gets past that.
      - minor
      - The fix clears the marks on the spares and the tie net it uses and sets them again.
-     - not covered by a run yet (no trial fix)
+     - trial t2 (runs/spare_trials.rst): ODB-0370 refused the first edit of a marked spare; the script clears the marks of the spares and tie net it uses and sets them again
    * - P6
      - The own checks had no notion of a used spare, so a used spare flop left off the chains would pass the scan trace, counted apart by name, and one spare added to a chain of 1,090 would break the chain balance.
      - minor
@@ -226,7 +226,7 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
      - A fix was said to add at most about 240 um of wire, while a routed leg within the 120 um reach can be 170 um long and a second fix of one kind may go to a group 270 um away.
      - minor
      - The plan gives these lengths, and a fix plans its margin from them.
-     - not covered by a run yet (no trial fix)
+     - trial t2 (runs/spare_trials.rst): a driver 104 um from its group gave legs of 114.7 and 115.3 um; a second fix of one kind at a farther group has not been tried
    * - P9
      - The plan gave no group count or area, and the sign-off record check holds the cell area to 2% of the last record, which the spares exceed.
      - minor

@@ -307,7 +307,7 @@ A group holds 16 cells and 249 um2 in two rows of 33 um. The make-up is set once
 
 *Ties.* Every input of a spare is on its group's sg13g2_tielo, and every output is open. The spare flop therefore sits in reset with its clock, data and scan inputs low, and it is in no scan chain. The tie-high's output stays open as the group's logic one, for a fix that needs it (releasing the flop's reset, or a NAND used as an inverter). The spare instances and their tie nets are marked do-not-touch in the database once the power grid's global connection has reached their supply pins, since that connection skips marked instances. From then on the repairs, the tree builder, the hold repair, buffer removal and the ECO stage leave them alone, and our own scripts that walk instances skip every name that starts with spare\_. Names carry the group and the kind, for example spare_c03r11_nand2_1 in column 3, row 11 of the lattice, and spare_k2n0_flop_0 in the third channel from the south.
 
-*A metal-only fix.* A fix takes the nearest group that has a free spare of each kind it needs and clears the do-not-touch marks of those spares and of the tie net, since the database refuses any edit of a marked instance or net. Their inputs are taken off the tie net and joined to the signal nets, their outputs drive the loads that are cut from their old drivers, and the marks are set again. The wires of every touched net are then removed and routed again by an incremental global route and a detailed route, all on Metal1 and above. That run must make no other change: no repair, no fill removal and no diode, since the ECO stage's repair adds and moves cells and would change the base layers. Hold on a shortened path is mended with the group's delay cells in the same way. The reach is a straight line, so a routed leg can be about 170 um long, and a second fix of one kind nearby may have to go to a group up to 270 um away. A fix plans its timing margin from these lengths and is judged by a full sign-off run with the base layers frozen.
+*A metal-only fix.* A fix takes the nearest group that has a free spare of each kind it needs and clears the do-not-touch marks of those spares and of the tie net, since the database refuses any edit of a marked instance or net. Their inputs are taken off the tie net and joined to the signal nets, their outputs drive the loads that are cut from their old drivers, and the marks are set again. The wires of every touched net are then removed and routed again by an incremental global route and a detailed route, all on Metal1 and above. That run must make no other change: no repair, no fill removal and no diode, since the ECO stage's repair adds and moves cells and would change the base layers. Hold on a shortened path is mended with the group's delay cells in the same way. The reach is a straight line, so a routed leg can be about 170 um long, and a second fix of one kind nearby may have to go to a group up to 270 um away. A fix plans its timing margin from these lengths and is judged by a full sign-off run with the base layers frozen. flow/spare_fix.tcl carries out this procedure (`make spare-fix-trial` on a copy of a build), and flow/layer_xor.py compares the base layers of the GDS before and after; trial t2 (runs/spare_trials.rst) ran it.
 
 *Spare flop clock.* A spare flop takes its clock only from a leaf net of the free part of its domain's tree, never from a clock gate's copy. A gate's copy drives up to four flops at about 17 fF, and the wire to a spare 120 um away takes its output past the 150 ps slew limit at the typical corner and its delay from 0.219 to 0.301 ns at slow. The leaf must have fewer than eight sinks, the Liberty fanout limit that binds the leaves, and is chosen for an arrival close to that of the flops that the new register talks to. An enable is made with the group's mux2 as a hold loop. In the tree of release run r17, 952 of the 1,166 free leaf nets have fewer than eight sinks, but the nearest is 398 um from the south-west group. Its reset comes from the domain's synchronized reset or the group's tie-high, and its scan enable stays on the tie-low unless the chains are stitched again.
 

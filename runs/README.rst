@@ -222,6 +222,15 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - main rules clean; sign-off: 29 groups passed, clocks among them (115.1 ps), record failed on the area and excepted endpoints that the spares move (no --record)
      - 1.295 mm2
      - spare_trials.rst
+   * - t2
+     - trial on a copy of s3's build: a functionally neutral metal-only fix with one group's inverters and flop (flow/spare_fix.tcl), routed with no repair, fill change or diode, then sign-off
+     - extracted: +0.087 ns (own), +0.086574 ns func slow in sign-off
+     - 0.00 ns
+     - +0.109 ns (own), +0.10872 ns func fast in sign-off
+     - 0 router violations, 0 antenna nets; all 427,588 instances unchanged, no base layer changed (layer XOR)
+     - main rules clean; sign-off: 29 groups passed, equivalence, LVS and clocks (107.85 ps) among them, record failed on the area and excepted endpoints that the spares move (no --record); the spare report fails on the used spares, as planned
+     - 1.298 mm2
+     - spare_trials.rst
 
 The trial runs past placement (c1 to c3 for the clock trees, g1 to g3 for global route) are on the placement of r5 and have their own record, cts_trial.rst. The best of them, c3, reached setup -0.156 ns (TNS -0.67 ns) and hold +0.050 ns after the tree, with hold buffers at 1.88% of the cell area, and a quick global route of it overflowed 916 times.
 

@@ -105,4 +105,42 @@ Trial t1 ran it on a copy of r20's build folder at 23:08 UTC:
 
 The round's route and extraction gave the same figures as r20's last round (setup +0.010 ns at slow, hold +0.117 ns at fast, no pin over a limit). `signoff run signoff/suining_tpi.toml -j 8` on t1's build (without --record) then ended SIGNOFF FAIL with 29 groups passed and only record failed, on the same two figures as s3 (cell area 1.2953e6 um2 against the recorded 1.243e6, excepted endpoints 354 against 358), which the spares move. clocks passed 16 of 16 with a worst register clock slew of 115.1 ps at typical (r20: 161.8 ps); setup +0.009977 ns and hold +0.117118 ns equal r20's, and routing, drc, lvs, antenna, electrical, equivalence and the gate-level simulation passed. So the move clears r20's only sign-off miss without touching timing elsewhere. It does not reach the SRAM clock pin u_pipe_0.u_phase_1/u_macro/A_CLK at 162.8 ps (runs/release_r20.rst), which has no leaf buffer to move to and which sign-off does not judge.
 
-The script is not yet a step of the ECO stage, so a clean build does not run it. The next release run needs it as the last round of that stage.
+The script was then made the ECO stage's last round (flow/flow.mk, ECO_CLOCK_ROUND; `make eco-clock-round` runs it alone on a build whose ECO stage has run). It routes again only when a pin stands at 90% of the limit or more; on s3's layout it found none and left the layout as it was, in 44 s. A pin without a leaf buffer with room is left as it is, with a NOT MOVED line, and sign-off still judges it.
+
+Metal-only fix: t2
+------------------
+
+The plan (doc/plan.rst, section Spare cells, "A metal-only fix" and "Spare flop clock") describes how a fix reaches the spares, and review rows P3, P4, P5 and P8 (doc/design_review.rst) had no run behind them. flow/spare_fix.tcl carries out that procedure with a fix that leaves the function as it is, so that equivalence still judges the result: one register output net gets two of a group's sg13g2_inv_4 in series ahead of its loads, and the same group's sg13g2_sdfrbpq_1 is clocked from a free leaf of its tree, its reset released by the group's tie-high, with the group's mux2 as a hold loop whose select stays on the tie-low. Nothing reads that flop, so it adds a register that nothing observes. `make spare-fix-trial SPARE_FIX_COPY=1` runs the steps in order on a copy of a build whose ECO stage has run; trial t2 ran the same steps one by one, at four threads, on a copy of s3's build folder (s3's signed-off eco layout, above), from 00:53 UTC, beside the release run r21.
+
+Choice (step find, on s3's own extraction at three corners):
+
+.. code-block:: text
+
+   spare fix: net _00010_ from u_history.written_none$_DFFE_PN1P_/Q, 3 loads, setup slack 6.466 ns at slow; group c02r11, 104.1 um from the driver
+   spare fix: driver clock clknet_leaf_153_smp_clock_regs from u_clk_mux_smp.u_cell (gated 0), arrival 2.410 ns at slow
+   spare fix: 388 free leaf nets of u_clk_mux_smp.u_cell with fewer than eight sinks; leaf clknet_leaf_160_smp_clock_regs (7 sinks), buffer 78.7 um from the spare flop, arrival 2.411 ns
+
+The net is the first by name among register outputs with one to three loads on standard cells, 1 ns of setup slack or more at slow, and a driver 80 to 110 um from its nearest group, so that the legs have the length that the plan allows for. The leaf is the nearest net of the clk_smp register tree's free part (no clock gate on its way up to the clock mux) with fewer than eight sinks and an arrival within 50 ps of the driver's clock pin.
+
+Edit and route (step apply, 24 minutes):
+
+.. code-block:: text
+
+   [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance spare_c02r11_inv_0
+   spare fix: the marked tie net refused the edit as planned: ODB-0370
+   spare fix: 8 nets touched, their wires removed: _00010_, spare_c02r11_lo, clknet_leaf_160_smp_clock_regs, spare_c02r11_fix_mid, spare_c02r11_fix_out, spare_c02r11_hi, spare_c02r11_fix_q, spare_c02r11_fix_d
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The refusal came from the instance's mark (ODB-0370), not the tie net's as the message of that version of the script said; the script's message now names the marks in general. The marks of the five spares used and of the tie net were then cleared, the pins reconnected and the marks set again. The route took the eight nets through an incremental global route and a detailed route with no repair, no fill change and no diode; the antenna check found nothing to repair, and check_placement passed. The final report, GDS, net renaming and extraction then followed as in an ECO round.
+
+What stayed and what changed:
+
+- Instances: the lists of all 427,588 instances before and after (name, master, place, orientation, status) are equal (cmp).
+- Base layers: flow/layer_xor.py found no difference on any layer other than the metals and vias, and differences on Metal1 to Metal5 and Via1 to Via4 only (the largest, Metal3, 61 shapes of 79.2 um2). The same script failed s3's layout against r20's on six base layers, Activ, GatPoly and Cont among them, and passed t1 against r20, which changed wires only.
+- Wires (routed lengths): _00010_ from 31.7 um to 114.7 um (driver to the first inverter), 1.0 um between the inverters, 115.3 um from the second inverter to the three loads; the leaf from 63.9 to 128.4 um; the tie-low net from 64.4 to 55.0 um; the new tie-high net 26.7 um, the flop's output 6.3 um and its data 23.8 um. A leg of 115 um for a driver 104 um from the group centre agrees with the plan's allowance of about 170 um for a leg within the 120 um reach (review row P8).
+- Timing on the layout's own extraction: setup +0.087 ns at slow, hold +0.109 ns at fast, no pin over a limit (s3: +0.088 and +0.109 ns). At typical, the leaf's sinks went from 22.9 to 24.9 ps of clock slew and their arrival by 2 ps (1.494 to 1.496 ns); the spare flop's clock pin has 25.0 ps.
+
+`signoff run signoff/suining_tpi.toml -j 4` on t2's build (without --record, 57 minutes beside r21) then ended SIGNOFF FAIL with 29 groups passed and only record failed, on the same two figures as s3 (cell area 1.2984e6 um2 against the recorded 1.243e6, excepted endpoints 354 against 358), which the spares move and which the release run's --record renews. Equivalence passed 6 of 6, so the double inversion is proven equal to the RTL, and structure 7 of 7 with the used spares; LVS 12 of 12, drc, routing, antenna, crossings, gatesim, mutants and slack 42 of 42 passed. Against s3 the figures moved by at most about a picosecond: setup +0.086574 ns (s3 +0.087764), hold +0.10872 ns (+0.108719), clock slew 107.85 ps and clock skew 0.598 ns (both as s3's), power 86.641 mW (86.635), IR drop 0.43%. The spare report, run on t2's layout as `make spare-report FLOW_STAGE=6_final REPORT_VARIANT=eco`, failed as the plan says it must on a used spare, naming all eleven pins of the five spares and the tie-high that the fix took off their tie net or connected.
+
+Not shown by t2: the group's delay cells (review row P3's hold repair), a second fix of one kind at a farther group (row P8), and a fix that changes the function, whose RTL, equivalence and tests would change with it. The skew of 0.598 ns against 0.6 ns on s3's tree leaves little room for a spare flop whose leaf arrival differs from the registers it talks to; t2's was within 2 ps.

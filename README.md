@@ -60,24 +60,24 @@ Open items: the SRAM clock lead of three history macros; the hold cost of the li
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking top-level testbench and its reference package |
 | model/ | Python reference model, phase-table and vector generators |
-| tests/cases/ | phase table and arithmetic vectors written by model/, bad-input cases of the floorplan check, scan shift and four-state simulations |
+| tests/cases/ | phase table and arithmetic vectors written by model/, bad-input cases of the floorplan check, scan shift and four-state simulations, generated cases of the layer XOR |
 | constraints/ | SDC for modes func and shift, and the flow's SDC |
-| flow/ | ORFS configuration, hook scripts, floorplan check, clock, hold, SRAM-path and congestion reports, layout picture |
+| flow/ | ORFS configuration, hook scripts, floorplan check, clock, hold, SRAM-path, spare and congestion reports, the metal-only fix procedure and layer XOR, layout picture |
 | verify/ | scan shift simulation and four-state reset simulation |
 | signoff/ | sign-off configuration and the specification's limits |
 | runs/ | run table, run records and pictures |
 
 ## Building and testing
 
-The project needs these installed tools: `signoff` (the sign-off command, which judges every check), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, and Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT`.
+The project needs these installed tools: `signoff` (the sign-off command, which judges every check), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, and Python 3 with NumPy and KLayout's Python module (klayout), with the IHP SG13G2 kit in `$PDK_ROOT`.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff` on lock, design, bench, mutants and coverage, the four-state reset simulation and its bad-input case, the bench with the claim checkers of the mutant survivors and their bad states (`make claims-bad`), takes the flow through placement, runs `signoff --early` on the placed database, and checks the placed floorplan against its targets and that check against a broken floorplan. It took 12 minutes 49 seconds on a clean clone of commit 5c2b063 with an empty HOME, beside the ECO stage of a layout run.
+It runs `signoff` on lock, design, bench, mutants and coverage, the four-state reset simulation and its bad-input case, the bench with the claim checkers of the mutant survivors and their bad states (`make claims-bad`), takes the flow through placement, runs `signoff --early` on the placed database, checks the placed floorplan against its targets and that check against a broken floorplan, reports the spares on the placement (`make sparecheck`), and runs the layer XOR on generated layouts, where it must pass a metal-only change and fail a moved cell (`make layerxor-bad`). It took 12 minutes 49 seconds on a clean clone of commit 5c2b063 with an empty HOME, beside the ECO stage of a layout run.
 
-`make signoff` builds everything to GDS (synthesis, floorplan, placement, tree, global and detailed route, fill, final report, GDS), repairs the routed database on its extracted parasitics in the ECO stage (`make eco`: buffers at every pin that stands at 90% of its slew or capacitance limit or more, and repair, in a session of three corners, then a session for each sign-off mode at the fast corner for the hold of port paths, an incremental route, antenna rounds, fill and a new GDS, written as the flow variant eco; then up to two further rounds, flow/eco_margin.tcl, each run only while the eco layout's own extraction shows a pin at that share, since every detailed route also reroutes nets that the round did not touch), runs `signoff run signoff/suining_tpi.toml` (every check, both modes, every corner), and then the project's own checks on the same database (`make own-checks`): the clock report of each tree in both modes at the slow, typical and fast corners with the sign-off run's extracted parasitics, by sink class and with the SRAM clock leads, the hold-buffer split, the scan chain trace, the SRAM paths, the floorplan, outline and pin check, the scan shift simulation through every chain (and its bad-input case), and the four-state simulations; beside the own checks it writes the hand-off views and runs their check (`make views`, log in build/views.log), and the target fails when they fail. Each own check ends with a PASS or FAIL line and fails the target on a miss unless its key stands in signoff/pending, and `make own-checks-bad` shows the clock, hold and SRAM checks failing on broken copies of the database. In the release run r17 (8 threads, a fresh clone) the layout took 1 hour 54 minutes, the ECO stage 2 hours 24 minutes (three rounds, each with its own detailed route), the sign-off run 37 minutes, and the own checks with the views beside them 15 minutes: 5 hours 10 minutes in all. Each stage reruns only when the content of its inputs changes. Sign-off and the own checks read the eco variant. `make views` alone builds the hand-off views into build/views and checks them (doc/integration.rst). Other targets: `make model` regenerates the committed test data and runs the model's self-check, `make place` runs the flow through placement with repair, and `make flow-report` prints the placed timing and size.
+`make signoff` builds everything to GDS (synthesis, floorplan, placement, tree, global and detailed route, fill, final report, GDS), repairs the routed database on its extracted parasitics in the ECO stage (`make eco`: buffers at every pin that stands at 90% of its slew or capacitance limit or more, and repair, in a session of three corners, then a session for each sign-off mode at the fast corner for the hold of port paths, an incremental route, antenna rounds, fill and a new GDS, written as the flow variant eco; then up to two further rounds, flow/eco_margin.tcl, each run only while the eco layout's own extraction shows a pin at that share, since every detailed route also reroutes nets that the round did not touch; and a last round, flow/eco_clock_sinks.tcl, that moves any register clock pin at 90% of the clock slew limit or more at typical to the nearest leaf buffer's net and routes again only when one moved), runs `signoff run signoff/suining_tpi.toml` (every check, both modes, every corner), and then the project's own checks on the same database (`make own-checks`): the clock report of each tree in both modes at the slow, typical and fast corners with the sign-off run's extracted parasitics, by sink class and with the SRAM clock leads, the hold-buffer split, the scan chain trace, the SRAM paths, the floorplan, outline and pin check, the scan shift simulation through every chain (and its bad-input case), and the four-state simulations; beside the own checks it writes the hand-off views and runs their check (`make views`, log in build/views.log), and the target fails when they fail. Each own check ends with a PASS or FAIL line and fails the target on a miss unless its key stands in signoff/pending, and `make own-checks-bad` shows the clock, hold and SRAM checks failing on broken copies of the database. In the release run r17 (8 threads, a fresh clone) the layout took 1 hour 54 minutes, the ECO stage 2 hours 24 minutes (three rounds, each with its own detailed route), the sign-off run 37 minutes, and the own checks with the views beside them 15 minutes: 5 hours 10 minutes in all. Each stage reruns only when the content of its inputs changes. Sign-off and the own checks read the eco variant. `make views` alone builds the hand-off views into build/views and checks them (doc/integration.rst). Other targets: `make model` regenerates the committed test data and runs the model's self-check, `make place` runs the flow through placement with repair, and `make flow-report` prints the placed timing and size.
 
 Flat timing across a hierarchy does not apply: the block is one flat layout with no hardened partition, so the sign-off command's own timing is the block's flat timing.
 
