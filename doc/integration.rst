@@ -3,7 +3,7 @@ Suining-TPI integration notes
 
 Suining-TPI is placed four times on the acquisition ASIC, once for each channel. Every copy is the same hard block, one flat layout in IHP SG13G2 with ten SRAM macros, its signals on Metal1 to Metal5 and its supply pins on TopMetal1. These notes give what the chip must provide around each copy and what the block's views assume of it. The ports and registers are specified in the interface specification and the structure in the plan.
 
-The figures here come from run r17, the release run of release 1.1 (runs/release_r17.rst), whose views passed their own check. The block is signed off in release 1.2: its release run r18 (commit 3b0bd89, runs/release_r18.rst) ended SIGNOFF PASS, wrote the same views and passed their check, and repeated r17's figures. The SRAM clock lead of three history macros is missed and stays open (see the README). The main line after release 1.2 adds spare cells (section Spare cells below); their release run r20 (runs/release_r20.rst) missed the clock slew limit at two registers and is not signed off, so every figure outside that section is still release 1.2's. Where a figure was measured on an earlier run only, its row names that run. Each table names its run in a column or in the line above it.
+The figures here come from run r17, the release run of release 1.1 (runs/release_r17.rst), whose views passed their own check, unless a table or line names another run. The block is signed off in release 1.3: its release run r21 (commit 550d940, runs/release_r21.rst) ended SIGNOFF PASS, wrote the views and passed their check, with the outline, pins and macro placement of releases 1.1 and 1.2 and 144 spare-cell groups added (section Spare cells below, from r21). r21's layout differs from r17's in its cells and wires, so its timing, clock and power figures differ from r17's in this note: the release's own are in the README's table and in runs/release_r21.rst (for example clk_smp's mean arrival 2.455 ns at func slow in r21's sign-off, power 86.6 mW, IR drop 0.43%), and the views that r21 wrote are the ones to hand over. The SRAM clock lead of four macros is missed and stays open (see the README).
 
 Outline and placement
 ---------------------
@@ -298,7 +298,7 @@ In run r11 the APB outputs changed up to 0.85 ns earlier in shift mode than thei
 Spare cells
 -----------
 
-From the next release each copy carries 144 groups of spare cells for metal-only fixes, fixed on a lattice of 150 um over the standard-cell region and on one line along each closed channel between the SRAMs (doc/plan.rst, section Spare cells). Every spare input is on its group's sg13g2_tielo, every output is open, and the spare flops are in reset and in no scan chain. Their instance names are spare_<group>_<kind>_<n>, for example spare_c03r11_nand2_1 and spare_k2n0_flop_0, and the tie nets are spare_<group>_lo. A fix in one copy is a fix in all four, since the copies share their masks.
+From release 1.3 each copy carries 144 groups of spare cells for metal-only fixes, fixed on a lattice of 150 um over the standard-cell region and on one line along each closed channel between the SRAMs (doc/plan.rst, section Spare cells). Every spare input is on its group's sg13g2_tielo, every output is open, and the spare flops are in reset and in no scan chain. Their instance names are spare_<group>_<kind>_<n>, for example spare_c03r11_nand2_1 and spare_k2n0_flop_0, and the tie nets are spare_<group>_lo. A fix in one copy is a fix in all four, since the copies share their masks.
 
 .. list-table::
    :header-rows: 1
@@ -312,64 +312,64 @@ From the next release each copy carries 144 groups of spare cells for metal-only
      - sg13g2_sdfrbpq_1
      - 144
      - 9,145
-     - 117.3
+     - 117.4
    * - buf
      - sg13g2_buf_4
      - 144
      - 2,090
-     - 116.9
+     - 116.5
    * - delay
      - sg13g2_dlygate4sd3_1
      - 288
      - 4,703
-     - 115.9
+     - 115.4
    * - nand2
      - sg13g2_nand2_2
      - 288
      - 3,135
-     - 117.5
+     - 117.9
    * - nor2
      - sg13g2_nor2_2
      - 288
      - 3,135
-     - 117.1
+     - 117.2
    * - inv
      - sg13g2_inv_4
      - 288
      - 3,135
-     - 115.9
+     - 117.2
    * - mux2
      - sg13g2_mux2_2
      - 144
      - 2,874
-     - 117.3
+     - 117.7
    * - xor2
      - sg13g2_xor2_1
      - 144
      - 2,090
-     - 116.1
+     - 116.9
    * - a21oi
      - sg13g2_a21oi_2
      - 144
      - 2,090
-     - 117.5
+     - 117.6
    * - o21ai
      - sg13g2_o21ai_1
      - 144
      - 1,306
-     - 116.9
+     - 117.1
    * - tielo, tiehi
      - sg13g2_tielo, sg13g2_tiehi
      - 144 each
      - 1,045 each
-     - 117.5, 117.3
+     - 117.7, 117.5
    * - total
      -
      - 2,304
-     - 35,794 (2.88% of the other standard cells)
-     - 116.7 to the nearest group centre (at most 120)
+     - 35,794 (2.83% of the other standard cells)
+     - 117.3 to the nearest group centre (at most 120)
 
-The figures are the spare report's (flow/spare_report.py, `make spare-report`) on the routed base database of run r20 (runs/release_r20.rst), the release run attempted for release 1.3, which missed the clock slew limit at two registers and is not signed off. The spare report on r20's final database, after the ECO stage, gave the same counts, areas and distances (2.84% of that database's 1,259,486 um2 of other standard cells).
+The figures are the spare report's (flow/spare_report.py, `make spare-report`, one of the own checks) on the final database of the release run r21 (runs/release_r21.rst), after the ECO stage: 144 groups (20 in the channels, 117 from the lattice, 7 added for reach), and 2.83% of that database's 1,262,623 um2 of other standard cells. The groups' places come from flow/spares.tcl on the floorplan, before placement, where r20 had the same 144 groups. A fix that uses them follows doc/plan.rst (section Spare cells); trial t2 (runs/spare_trials.rst) carried one out on a copy of this layout.
 
 Estimates
 ---------

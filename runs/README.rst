@@ -222,6 +222,15 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - main rules clean; sign-off: 29 groups passed, clocks among them (115.1 ps), record failed on the area and excepted endpoints that the spares move (no --record)
      - 1.295 mm2
      - spare_trials.rst
+   * - r21
+     - release run of release 1.3 (commit 550d940, fresh clone, 8 threads, --record): GDS, ECO stage (two rounds, then a round and the clock round with nothing to do), sign-off, own checks, views
+     - extracted: +0.088 ns func slow (routed base -0.391 ns, as s3), every mode and corner met
+     - 0.00 ns
+     - +0.109 ns func fast, every mode and corner met
+     - 0 (global route), 0 router violations, 0 antenna nets
+     - main rules clean; SIGNOFF PASS, 29 groups passed, record written (runs/signoff.csv)
+     - 1.298 mm2
+     - release_r21.rst
    * - t2
      - trial on a copy of s3's build: a functionally neutral metal-only fix with one group's inverters and flop (flow/spare_fix.tcl), routed with no repair, fill change or diode, then sign-off
      - extracted: +0.087 ns (own), +0.086574 ns func slow in sign-off

@@ -2,16 +2,16 @@ name,figure,value
 suining_tpi,bench_clocks_per_record,4
 suining_tpi,bench_traffic_end_ns,536833
 suining_tpi,bench_traffic_start_ns,465408
-suining_tpi,cell_area_um2,1.24301e+06
+suining_tpi,cell_area_um2,1.29842e+06
 suining_tpi,core_area_um2,4.03607e+06
 suining_tpi,die_area_um2,4.13589e+06
-suining_tpi,excepted_endpoints,358
+suining_tpi,excepted_endpoints,354
 suining_tpi,exceptions,18
-suining_tpi,hold_slack_ns,-0.016233
+suining_tpi,hold_slack_ns,0.108719
 suining_tpi,max_delays_ns,8.333
 suining_tpi,period_ns,8.333
-suining_tpi,power_mw,86.2992
-suining_tpi,setup_slack_ns,0.014047
+suining_tpi,power_mw,86.6354
+suining_tpi,setup_slack_ns,0.087764
 suining_tpi,synth_cells,51773
-suining_tpi,timed_endpoints,55196
-suining_tpi,wire_length_um,4.47898e+06
+suining_tpi,timed_endpoints,55310
+suining_tpi,wire_length_um,4.50519e+06
