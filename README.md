@@ -8,7 +8,7 @@ Routed block of the release run r21 after its ECO stage (cells coloured by unit,
 
 ## Status
 
-Release 1.3 is commit 550d940, built by run r21 (runs/release_r21.rst): one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder, which also ran the own checks, wrote the hand-off views and checked them, and exited 0. The block is signed off: the sign-off command ended SIGNOFF PASS for suining_tpi with the specification's limits in both modes at every corner (29 passed; frozen, rebuilt, levels, faults and record not applicable, since the run wrote the record, runs/signoff.csv, that later runs are held to), and `signoff run --release` on the same build then printed SIGNOFF PASS with 30 passed, record included. Release 1.3 adds to release 1.2 (commit 3b0bd89, run r18, tag v1.2) 144 groups of spare cells for metal-only fixes (doc/plan.rst, section Spare cells), the wire model fitted to sign-off's extraction for placement, the tree, repair and global route (flow/set_rc.tcl), and the ECO stage's clock round (flow/eco_clock_sinks.tcl). The RTL, the constraints, the outline, the pins and the macro placement are release 1.2's. Its first release run, r20, had failed on the clock slew at two registers (runs/release_r20.rst); with the fitted wire model, r21's tree has its worst register clock slew at 107.85 ps, and the clock round found nothing to move. A metal-only fix with the spares was carried out on a copy of the same layout (trial t2, runs/spare_trials.rst): every instance and every base layer stayed as it was, and sign-off passed all but the record it was not run to renew.
+Release 1.3 is commit 550d940 (tag v1.3), built by run r21 (runs/release_r21.rst): one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder, which also ran the own checks, wrote the hand-off views and checked them, and exited 0. The block is signed off: the sign-off command ended SIGNOFF PASS for suining_tpi with the specification's limits in both modes at every corner (29 passed; frozen, rebuilt, levels, faults and record not applicable, since the run wrote the record, runs/signoff.csv, that later runs are held to), and `signoff run --release` on the same build then printed SIGNOFF PASS with 30 passed, record included. Release 1.3 adds to release 1.2 (commit 3b0bd89, run r18, tag v1.2) 144 groups of spare cells for metal-only fixes (doc/plan.rst, section Spare cells), the wire model fitted to sign-off's extraction for placement, the tree, repair and global route (flow/set_rc.tcl), and the ECO stage's clock round (flow/eco_clock_sinks.tcl). The RTL, the constraints, the outline, the pins and the macro placement are release 1.2's. Its first release run, r20, had failed on the clock slew at two registers (runs/release_r20.rst); with the fitted wire model, r21's tree has its worst register clock slew at 107.85 ps, and the clock round found nothing to move. A metal-only fix with the spares was carried out on a copy of the same layout (trial t2, runs/spare_trials.rst): every instance and every base layer stayed as it was, and sign-off passed all but the record it was not run to renew.
 
 - Signed off by the sign-off command in r21: setup, hold, recovery and removal in modes func and shift at the slow, typical and fast corners on the extracted layout (worst setup +0.088 ns at func slow, worst hold +0.109 ns at func fast, recovery +0.297 ns at slow), clock slew and port skew, slew, capacitance and fanout, DRC (main rules), LVS, antennas, routing, IR drop, power, placement, the outline goal, crossings, equivalence, the bench, coverage, mutants and the gate-level simulation.
 - Open: the SRAM clock lead, an own check, misses its 0.2 to 0.4 ns window at four macros in r21 (u_pipe_1.u_phase_1 0.061, u_hist_2 0.151, u_pipe_0.u_phase_0 0.193 and u_hist_4 0.408 ns at slow), and stands in signoff/pending after three attempts.
