@@ -84,7 +84,7 @@ signoff: eco eco1-synth eco1
 	-( $(MAKE) --no-print-directory -j 1 views VIEWS_ODB=$(ECO1_ODB) VIEWS_OUT=build/views_eco1 \
 	    SIGNOFF_OUT=build/signoff/suining_tpi_eco1 > build/views_eco1.log 2>&1; echo $$? > build/views_eco1.status ) & \
 	  $(MAKE) --no-print-directory -j 1 own-checks $(ECO1_CHECKS) OWN_OUT=build/own_checks_eco1 \
-	    OWN_XSIM_OVERRIDE=$(ECO1_SRC)/rtl OWN_SYNTH_NETLIST=$(ECO1_SYNTH); echo $$? > build/own_checks_eco1.status; \
+	    OWN_XSIM_OVERRIDE=$(ECO1_SRC)/rtl OWN_XSIM_ID=54504912 OWN_SYNTH_NETLIST=$(ECO1_SYNTH); echo $$? > build/own_checks_eco1.status; \
 	  $(MAKE) --no-print-directory -j 1 own-checks-bad $(ECO1_CHECKS) OWN_BAD=build/own_bad_eco1; \
 	    echo $$? > build/own_checks_bad_eco1.status; \
 	  wait; echo "VIEWS OF REVISION 1 (build/views_eco1.log)"; tail -n 14 build/views_eco1.log
@@ -114,9 +114,10 @@ own_floorplan = $(FLOORCHECK) $(FINAL_ODB)
 own_scan_sim = $(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB)
 own_scan_sim_bad = $(MAKE) --no-print-directory scan-sim-bad SCAN_ODB=$(FINAL_ODB)
 OWN_XSIM_OVERRIDE ?=
+OWN_XSIM_ID ?= 54504902
 OWN_SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
-own_xsim = XSIM_OVERRIDE=$(OWN_XSIM_OVERRIDE) $(MAKE) --no-print-directory xsim
-own_xsim_gates = $(MAKE) --no-print-directory xsim-gates XSIM_SYNTH_NETLIST=$(OWN_SYNTH_NETLIST)
+own_xsim = XSIM_OVERRIDE=$(OWN_XSIM_OVERRIDE) XSIM_ID=$(OWN_XSIM_ID) $(MAKE) --no-print-directory xsim
+own_xsim_gates = XSIM_ID=$(OWN_XSIM_ID) $(MAKE) --no-print-directory xsim-gates XSIM_SYNTH_NETLIST=$(OWN_SYNTH_NETLIST)
 
 own-checks:
 	@rm -rf $(OWN_OUT) && mkdir -p $(OWN_OUT)

@@ -4,9 +4,12 @@ cd "$(dirname "$0")/.."
 
 # XSIM_OVERRIDE names a folder whose files take the place of RTL files of the
 # same name. XSIM_NETLIST runs a synthesized netlist on the kit's cell models.
+# XSIM_ID is the ID register's value that the level reads (hex, default the
+# base's 54504902; metal revision 1 reads 54504912).
 work=${1:?usage: verify/xsim.sh WORK}
 override=${XSIM_OVERRIDE:-}
 netlist=${XSIM_NETLIST:-}
+expected_id=${XSIM_ID:-54504902}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 macros=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")
 mkdir -p "$work"
@@ -74,6 +77,6 @@ if grep -q "will not be driven" "$work/build.log"; then
 fi
 
 # RUN
-vvp -n "$work/xsim.vvp" | tee "$work/xsim.log"
+vvp -n "$work/xsim.vvp" "+id=$expected_id" | tee "$work/xsim.log"
 echo "xsim: $(($(date +%s) - start)) s"
 grep -q "^XSIM PASS" "$work/xsim.log"

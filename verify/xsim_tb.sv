@@ -6,6 +6,18 @@ module tpi_xsim_tb;
   localparam int IDLE_SMP_CYCLES   = 600;
   localparam int APB_TIMEOUT       = 64;
 
+  // The ID that the level under test reads: +id=<hex>, given by verify/xsim.sh
+  // (0x5450_4902 in the base, 0x5450_4912 in metal revision 1).
+  logic [31:0] expected_id;
+  initial begin
+    if (!$value$plusargs("id=%h", expected_id)) begin
+      $display("xsim: no expected ID given (+id=<hex>)");
+      $display("XSIM FAIL");
+      $finish;
+    end
+    $display("xsim: expected ID 0x%08h", expected_id);
+  end
+
   // CLOCKS
   logic clk_smp  = 1'b0;
   logic clk_sys  = 1'b0;
@@ -168,7 +180,7 @@ module tpi_xsim_tb;
     $display("xsim: resets released at %0.1f ns after %0d pclk cycles", release_time, RESET_PCLK_CYCLES);
 
     repeat (IDLE_SMP_CYCLES) @(posedge clk_smp);
-    apb_read(12'h000, 32'h5450_4902, 1'b1, 1'b0);
+    apb_read(12'h000, expected_id, 1'b1, 1'b0);
     apb_read(12'h008, 32'd512, 1'b1, 1'b0);
     apb_read(12'h00C, 32'd8, 1'b1, 1'b0);
     apb_read(12'h014, 32'd0, 1'b0, 1'b0);
