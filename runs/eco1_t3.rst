@@ -173,6 +173,6 @@ Not run in t3: the own checks and views of the revision, which the `make signoff
 make signoff on the same build
 ------------------------------
 
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` then ran on t3's build (09:00 to 11:42 UTC, the layout, ECO stage and ECO of revision 1 up to date): SIGNOFF PASS suining_tpi (29 passed) and SIGNOFF PASS suining_tpi_eco1 (30 passed), with runs/signoff.csv rewritten unchanged, and the views of both levels passed their check (views sta within 2 ps of sign-off). The target failed on the own checks: the base's scan_sim stopped in its Verilator build on object files left by r21's checkout (fixed in verify/scan_sim.sh; 8 of 8 chains then passed), and revision 1's four-state simulations (xsim, xsim_gates) failed 1 of 12 items each, since verify/xsim_tb.sv reads ID and expects the base's 0x5450_4902. That expectation is not yet given per level, so both items stand as misses of revision 1. The other own checks passed on the eco1 database, the spare report with the nine used spares listed, and the bad inputs of revision 1 failed as intended (6 of 6, the used-spares case included).
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` then ran on t3's build (09:00 to 11:42 UTC, the layout, ECO stage and ECO of revision 1 up to date): SIGNOFF PASS suining_tpi (29 passed) and SIGNOFF PASS suining_tpi_eco1 (30 passed), with runs/signoff.csv rewritten unchanged, and the views of both levels passed their check (views sta within 2 ps of sign-off). The target failed on the own checks: the base's scan_sim stopped in its Verilator build on object files left by r21's checkout (fixed in verify/scan_sim.sh; 8 of 8 chains then passed), and revision 1's four-state simulations (xsim, xsim_gates) failed 1 of 12 items each, since verify/xsim_tb.sv reads ID and expects the base's 0x5450_4902. That expectation is not yet given per level, so both items stand as misses of revision 1. Commit 5b47b06 gives the expected ID per level (XSIM_ID): with 0x5450_4912, revision 1's RTL and synthesized netlist pass 12 of 12 on t3's build, and with the base's ID they fail 1 of 12 as before. The other own checks passed on the eco1 database, the spare report with the nine used spares listed, and the bad inputs of revision 1 failed as intended (6 of 6, the used-spares case included).
 
 The kit's extra DRC rules (862 rules) ran on t3's revision-1 GDS (SHA-256 9ef6013e...) with a copy of signoff/suining_tpi_eco1.toml that differs only in extra_rules = true and a name line, `signoff run <copy> --only drc -j 6`, from 07:58 to 10:40 UTC: PASS, 3 of 3 items, 9,748 s. The SRAM macros' insides and density were not checked.
