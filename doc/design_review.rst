@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, and again later by reading the plan and the requirements alone. Each row is a fault that the reviewers showed with a concrete case, the fix now in the plan or the specification, and the test or run that covers it. Rows M1 to M9 come from the review of metal revision 1 (doc/plan.rst, section Metal revision 1), and M10 from a run of it. Bench runs are named by their plusargs (tb/suining_tpi_tb.sv).
+The plan was reviewed against the requirements before design work started, and again later by reading the plan and the requirements alone. Each row is a fault that the reviewers showed with a concrete case, the fix now in the plan or the specification, and the test or run that covers it. Rows M1 to M9 come from the review of metal revision 1 (doc/plan.rst, section Metal revision 1), and M10 and M11 from runs of it. Bench runs are named by their plusargs (tb/suining_tpi_tb.sv).
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +282,8 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
      - serious
      - A third of the states draw register bits at nine in ten and a third at one in ten, and QDROP_FULL takes the inverted clear and drop_full, whose copies have room for a load below Metal5.
      - sign-off equiv of suining_tpi_eco1, and the bench's clear at 0xFFFF (test=collide)
+   * - M11
+     - Found by a run, not by the review: `make signoff` on trial t3's build failed revision 1's four-state simulations (xsim and xsim_gates, 1 of 12 items each), since their testbench read ID and expected the base's 0x5450_4902 on both levels.
+     - minor
+     - The expected ID is given per level (XSIM_ID, passed as +id; revision 1's own checks set 0x5450_4912), and a run without it fails.
+     - own checks xsim and xsim_gates of both levels in `make signoff`; each level's RTL and netlist fail 1 of 12 on the other level's ID (commit 5b47b06)
