@@ -249,6 +249,15 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - main rules clean; SIGNOFF PASS suining_tpi_eco1, 30 passed, record written; the first sign-off before its fixes failed frozen, equiv and routing
      - 1.298 mm2
      - eco1_t3.rst
+   * - r22
+     - release run of release 1.4 (commit 5b47b06, fresh clone, 8 threads, --record): the base to GDS with its ECO stage, revision 1's ECO on the base's database, sign-off, own checks and views of both levels
+     - extracted: +0.088 ns func slow (base, as r21), +0.087 ns (revision 1, as t3), every mode and corner met
+     - 0.00 ns
+     - +0.109 ns func fast, both levels, every mode and corner met
+     - 0 (global route), 0 router violations, 0 antenna nets; revision 1: no cell added, removed, resized or moved, 24 nets rerouted, no base layer changed (layer XOR), Metal1 to Metal4 and Via1 to Via3 changed
+     - main rules clean; SIGNOFF PASS suining_tpi (29 passed) and suining_tpi_eco1 (30 passed), records written unchanged; with --release 30 and 31 passed
+     - 1.298 mm2
+     - release_r22.rst
 
 The trial runs past placement (c1 to c3 for the clock trees, g1 to g3 for global route) are on the placement of r5 and have their own record, cts_trial.rst. The best of them, c3, reached setup -0.156 ns (TNS -0.67 ns) and hold +0.050 ns after the tree, with hold buffers at 1.88% of the cell area, and a quick global route of it overflowed 916 times.
 
