@@ -94,7 +94,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff` on lock, design, bench, mutants and coverage, the four-state reset simulation and its bad-input case, the bench with the claim checkers of the mutant survivors and their bad states (`make claims-bad`), takes the flow through placement, runs `signoff --early` on the placed database, checks the placed floorplan against its targets and that check against a broken floorplan, reports the spares on the placement (`make sparecheck`), runs the layer XOR on generated layouts, where it must pass a metal-only change and fail a moved cell (`make layerxor-bad`), and applies revision 1's patches to a copy and runs `signoff` on lock, design and bench of suining_tpi_eco1 (`make eco1-check`). It took 12 minutes 49 seconds on a clean clone of commit 5c2b063 with an empty HOME, beside the ECO stage of a layout run, before the revision's bench was added.
+It runs `signoff` on lock, design, bench, mutants and coverage, the four-state reset simulation and its bad-input case, the bench with the claim checkers of the mutant survivors and their bad states (`make claims-bad`), takes the flow through placement, runs `signoff --early` on the placed database, checks the placed floorplan against its targets and that check against a broken floorplan, reports the spares on the placement (`make sparecheck`), runs the layer XOR on generated layouts, where it must pass a metal-only change and fail a moved cell (`make layerxor-bad`), and applies revision 1's patches to a copy and runs `signoff` on lock, design and bench of suining_tpi_eco1 (`make eco1-check`). It took 13 minutes 3 seconds on a clean clone of commit 60cbd2b with an empty HOME, the revision's bench included, on an idle machine (10 minutes 33 seconds on commit 5b47b06, beside the start of release run r22).
 
 `make signoff` builds everything to GDS (synthesis, floorplan, placement, tree, global and detailed route, fill, final report, GDS), repairs the routed database on its extracted parasitics in the ECO stage (`make eco`: buffers at every pin that stands at 90% of its slew or capacitance limit or more, and repair, in a session of three corners, then a session for each sign-off mode at the fast corner for the hold of port paths, an incremental route, antenna rounds, fill and a new GDS, written as the flow variant eco; then up to two further rounds, flow/eco_margin.tcl, each run only while the eco layout's own extraction shows a pin at that share, since every detailed route also reroutes nets that the round did not touch; and a last round, flow/eco_clock_sinks.tcl, that moves any register clock pin at 90% of the clock slew limit or more at typical to the nearest leaf buffer's net and routes again only when one moved), runs `signoff run signoff/suining_tpi.toml` (every check, both modes, every corner), and then the project's own checks on the same database (`make own-checks`): the clock report of each tree in both modes at the slow, typical and fast corners with the sign-off run's extracted parasitics, by sink class and with the SRAM clock leads, the hold-buffer split, the scan chain trace, the SRAM paths, the floorplan, outline and pin check, the scan shift simulation through every chain (and its bad-input case), and the four-state simulations; beside the own checks it writes the hand-off views and runs their check (`make views`, log in build/views.log), and the target fails when they fail. Each own check ends with a PASS or FAIL line and fails the target on a miss unless its key stands in signoff/pending, and `make own-checks-bad` shows the clock, hold and SRAM checks failing on broken copies of the database. In the release run r21 (8 threads, a fresh clone) the layout took 1 hour 28 minutes, the ECO stage 1 hour 39 minutes (two rounds with a detailed route each, then a round and the clock round that found nothing), the sign-off run 38 minutes, and the own checks with the views beside them 18 minutes: 4 hours 3 minutes in all (r17: 5 hours 10 minutes). Each stage reruns only when the content of its inputs changes. Sign-off and the own checks read the eco variant. `make views` alone builds the hand-off views into build/views and checks them (doc/integration.rst). After the base, `make signoff` does the same for revision 1 on the same build: it applies eco/ to a copy of the sources and synthesizes it (`make eco1-synth`), runs the revision's ECO on the base's final database (`make eco1`, flow/eco1.mk, written as the variant eco1 with its GDS), runs `signoff run signoff/suining_tpi_eco1.toml`, the own checks on the eco1 database with the used spares listed (build/own_checks_eco1) and their bad inputs, and the views into build/views_eco1. The target fails when any part of either level fails. In the release run r22 both levels took 5 hours 18 minutes, revision 1's ECO 7 minutes and its sign-off 47 minutes of them. The layer XOR of the two levels' GDS files (flow/layer_xor.py) is not part of `make signoff`; for r22 it ran as a separate command on the same build (runs/release_r22.rst). Other targets: `make model` regenerates the committed test data and runs the model's self-check, `make place` runs the flow through placement with repair, and `make flow-report` prints the placed timing and size.
 
