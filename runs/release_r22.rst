@@ -8,7 +8,7 @@ Run r22 is the release run of release 1.4: one `make signoff` from a fresh clone
    git clone <project> r22; cd r22; git checkout 5b47b06; ln -s <empty folder> build
    make signoff THREADS=8 SIGNOFF_FLAGS=--record
 
-The run started at 13:16:30 UTC on 2026-12-23. With --record each sign-off run writes its level's figures to runs/signoff.csv instead of comparing them; the file that r22 left is byte for byte the committed one (r21's base rows and t3's revision rows), so `git status` showed no change after the run. A clean-clone CI check ran beside the start of the run, and after the base's own checks `signoff run --release` ran on each level on the same build, beside the run's later steps (below).
+The run started at 13:16:30 UTC on 2026-12-23. With --record each sign-off run writes its level's figures to runs/signoff.csv instead of comparing them; the file that r22 left is byte for byte the committed one (r21's base rows and t3's revision rows), so `git status` showed no change after the run. A clean-clone CI check ran beside the start of the run, and `signoff run --release` ran on each level on the same build once its database stood, beside the run's later steps (below).
 
 Layout of the base
 ------------------
