@@ -394,13 +394,13 @@ Revision 1 changes the counters' clear and the ID (doc/interface.rst, section Me
 
 Nine spares of two groups are used. c04r08 keeps its flop, buffer, two delay cells, both NANDs, both NORs and its XOR for a later fix, and c03r09 keeps all but four cells. No spare flop is used, so the clock trees are not touched.
 
-*Nets and route.* The fix touches 24 nets: the four base D nets, which now end at a spare, the nine signal nets that gain a load, the two groups' tie nets, which lose the used pins, and nine new nets. Their wires are removed and routed again, and only theirs. In a scratch copy every other signal net is made special, with its wires, vias and the router's patches as special wires, so that the router sees it as fixed metal, and the touched nets are routed on Metal2 and Metal3 alone. The scratch copy goes through DEF, since the router runs out of memory on the same copy read from a database. Their new wiring is then written into the patched database, path by path. No cell is added, removed, moved or resized, the fill cells stay (the block has no metal fill), and there is no repair, no diode and no change of the trees. The global route estimated 2,923 um for the 24 nets, with legs of 60 to 180 um from the logic to the groups (the inverted clear and drop_full of QDROP_FULL lie 161 and 182 um from c04r08 along the axes).
+*Nets and route.* The fix touches 24 nets: the four base D nets, which now end at a spare, the nine signal nets that gain a load, the two groups' tie nets, which lose the used pins, and nine new nets. Their wires are removed and routed again, and only theirs, together with the wires that cross a newly used output. A spare's output has no net in the base, so the base's router may run other nets' Metal2 across it; held, those wires can leave the new net no track to the pin, and on the low-power base three of them shorted to the new nets (review row C6). flow/eco1.py therefore also routes again every signal net whose Metal1 or Metal2 shapes cross the shapes of such a pin; a clock net stays, since the trees are frozen, and a net with a shape on a held layer stops the ECO. On the low-power base that adds 11 nets to the 24. In a scratch copy every other signal net is made special, with its wires, vias and the router's patches as special wires, so that the router sees it as fixed metal, and the touched nets are routed on Metal2 and Metal3 alone. The scratch copy goes through DEF, since the router runs out of memory on the same copy read from a database. Their new wiring is then written into the patched database, path by path. No cell is added, removed, moved or resized, the fill cells stay (the block has no metal fill), and there is no repair, no diode and no change of the trees. The global route estimated 2,923 um for the 24 nets, with legs of 60 to 180 um from the logic to the groups (the inverted clear and drop_full of QDROP_FULL lie 161 and 182 um from c04r08 along the axes).
 
 *Timing.* On r21's layout with its own extraction, the four D pins have +1.446 (qdrop_full[0]), +1.856 (qdrop_stale[0]), +2.254 (rec_count[0]) and +1.557 ns (answer_rdata[4]) of setup slack at the slow corner, and the paths through the tapped nets +0.926 ns or more (the ID decode). A new path starts at a tapped net, so that slack sets its budget. The fix adds up to two gates, about 0.15 ns each at slow, two legs of up to about 145 um, which we allow 0.2 ns each, and the extra load and the new route of the tapped net itself, so the ID decode's path could come down to about 0.2 ns. Each tapped net also reaches its old loads through a new route, and new short paths appear from the tapped nets to the changed D pins, so hold is measured, not argued: flow/eco1_report.tcl gives setup at slow and hold at fast through every touched net on the revision's own extraction, and sign-off judges every path.
 
 *Masks.* The new wires lie on Metal2 and Metal3 with Via1 and Via2, and their vias land on the Metal1 pins, so Metal1, Via1, Metal2, Via2 and Metal3 change. Signal nets that ran partly on Metal4 in the base (the ID decode and the nearest copy of record_written) lose those segments when they are routed again, so Metal4 and Via3 change as well: seven of the block's metal and via masks. Keeping a tapped net's old wire and routing only a branch to the spare would spare those two masks. The incremental global route needed for that stopped with an assertion on the held copy (GRT removeWireUsage), so this revision routes the tapped nets whole. The [frozen] table of sign-off holds every other metal and via layer (Via4 to TopMetal2) and every base layer, and the layer XOR of the two GDS files (flow/layer_xor.py) lists the layers that changed.
 
-*Targets.* Revision 1's own targets are goals on sign-off's frozen figures: no cell added, removed, resized or moved, and at most the 24 touched nets rerouted.
+*Targets.* Revision 1's own targets are goals on sign-off's frozen figures: no cell added, removed, resized or moved, and at most the touched nets rerouted: 35 on the low-power base, the 24 of the mapping and the 11 that cross a newly used output.
 
 Number of pipes
 ---------------

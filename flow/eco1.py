@@ -73,6 +73,16 @@ def upper_layers(net, level=3):
     return names
 
 
+def wire_shapes(net):
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    walker = odb.dbWirePathItr()
+    walker.begin(net.getWire())
+    while walker.getNextPath(path):
+        while walker.getNextShape(shape):
+            yield shape.shape
+
+
 def register_name(inst):
     return re.sub(r"\$_\w+$", "", inst.getName()).replace("\\[", "[").replace("\\]", "]")
 
@@ -168,6 +178,7 @@ if args.step == "apply":
 
     touched = {}
     lines = []
+    free = {(spare, pin): spares[spare].findITerm(pin).getNet() is None for spare, pin, kind, name in connections}
     for spare, pin, kind, name in connections:
         iterm = spares[spare].findITerm(pin)
         before = iterm.getNet().getName() if iterm.getNet() is not None else "-"
@@ -196,6 +207,46 @@ if args.step == "apply":
         iterm.connect(net)
         touched[net.getName()] = net
         lines.append(f"eco1: {spare}/{pin} from {before} to {net.getName()}: {detail}")
+
+    # OUTPUT ACCESS
+    # A spare's output had no net in the base, so the base's router was free
+    # to run other nets' Metal2 across it. With those wires held, the new net
+    # may find no track left to reach the pin and is routed onto one of them:
+    # three shorts on the low-power base. Every signal net whose Metal1 or
+    # Metal2 shapes cross the shapes of such a pin is therefore routed again
+    # too. A clock net stays, since the tree is frozen, and the router must
+    # reach the pin beside it; a net with a shape on a held layer cannot be
+    # routed again, and stops the ECO.
+    pins = []
+    for spare, pin, kind, name in connections:
+        if kind in ("new", "data") and free[(spare, pin)]:
+            for layer, box in spares[spare].findITerm(pin).getGeometries():
+                pins.append((f"{spare}/{pin}", box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    blocking = {}
+    for net in block.getNets():
+        if net.getName() in touched or net.isSpecial() or net.getWire() is None:
+            continue
+        for shape in wire_shapes(net):
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                if via.getBottomLayer().getRoutingLevel() > 2:
+                    continue
+            elif shape.getTechLayer().getRoutingLevel() > 2:
+                continue
+            box = shape.getBox()
+            for where, x1, y1, x2, y2 in pins:
+                if box.xMin() < x2 and x1 < box.xMax() and box.yMin() < y2 and y1 < box.yMax():
+                    blocking.setdefault(net.getName(), (net, set()))[1].add(where)
+    for name, (net, where) in sorted(blocking.items()):
+        if net.getSigType() == "CLOCK" or name.startswith("clknet_"):
+            lines.append(f"eco1: clock net {name} crosses {', '.join(sorted(where))} and stays")
+            continue
+        held = sorted(upper_layers(net, 4))
+        if net.getSigType() != "SIGNAL" or held:
+            fail(f"{name} crosses {', '.join(sorted(where))} and cannot be routed again "
+                 f"({net.getSigType().lower()}{', on ' + ', '.join(held) if held else ''})")
+        touched[name] = net
+        lines.append(f"eco1: {name} crosses {', '.join(sorted(where))} and is routed again")
 
     for inst in spares.values():
         inst.setDoNotTouch(True)

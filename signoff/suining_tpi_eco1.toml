@@ -28,7 +28,9 @@ reason = "a metal-only change with the spare cells, routed on Metal2 and Metal3 
 
 # TARGETS OF THE REVISION
 # No cell changes, and only the nets that eco/rev1_spares.txt touches are
-# routed again (doc/plan.rst, section Metal revision 1).
+# routed again (doc/plan.rst, section Metal revision 1): on the low-power base
+# its 24 nets and the 11 signal nets whose Metal2 crosses a newly used spare
+# output (three of them shorted to the new nets when they were held), 35 in all.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -47,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 35
 
 # The base's power and skew targets hold for the revision too.
 [[goal]]
