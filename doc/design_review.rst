@@ -315,5 +315,5 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
    * - C6
      - Found by a run, not by the review: on t13's base the new base routes mem_addr[6], _05752_ and _05779_ over spare group c04r08 on Metal2, and revision 1's ECO, which holds every untouched wire, shorted three of its new nets to them at the spares' outputs.
      - major
-     - Open: the blocking nets join the touched set, with nets_rerouted bounded by them, or the ECO takes spares whose outputs are free.
-     - sign-off LVS and routing of suining_tpi_eco1 on t13 (failed, 3 shorts)
+     - flow/eco1.py apply routes again, with the touched nets, every signal net whose Metal1 or Metal2 shapes cross a newly used spare output, stops on one with a shape on a held layer, and leaves clock nets; nets_rerouted is bounded by the 35 nets that this gives on the low-power base (doc/plan.rst, section Metal revision 1).
+     - sign-off LVS and routing of suining_tpi_eco1 on t13 (failed, 3 shorts), then on trial t14 with the fix (runs/eco1_t14.rst: LVS and routing passed, 11 nets added) and the release run

@@ -327,6 +327,15 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - base: main rules clean, LVS clean, 29 passed, record failed (power 63.983 mW, cell area and endpoints past release 1.4's record); clock skew 0.454 ns; revision 1 failed LVS (3 shorts)
      - 1.225 mm2
      - trial_t13.rst
+   * - t14
+     - revision 1's ECO of commit 5ccf821 on t13's build, with the nets that cross the used spare outputs routed again; sign-off of suining_tpi_eco1
+     - extracted: +0.035 ns func slow, every mode and corner met; touched nets +0.316 ns or more
+     - 0.00 ns
+     - +0.101 ns shift fast, every mode and corner met; touched nets +0.222 ns or more
+     - router of the held copy: 2 spacing violations (clock non-default spacing, held line end), sign-off routing 0; no cell added, removed, resized or moved, 35 nets routed again (34 by the frozen check), no base or held layer changed (layer XOR)
+     - main rules clean, LVS clean; 30 passed, record failed (release 1.4's figures)
+     - 1.225 mm2
+     - eco1_t14.rst
 
 The trial runs past placement (c1 to c3 for the clock trees, g1 to g3 for global route) are on the placement of r5 and have their own record, cts_trial.rst. The best of them, c3, reached setup -0.156 ns (TNS -0.67 ns) and hold +0.050 ns after the tree, with hold buffers at 1.88% of the cell area, and a quick global route of it overflowed 916 times.
 
