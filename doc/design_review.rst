@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, and again later by reading the plan and the requirements alone. Each row is a fault that the reviewers showed with a concrete case, the fix now in the plan or the specification, and the test or run that covers it. Rows M1 to M9 come from the review of metal revision 1 (doc/plan.rst, section Metal revision 1), and M10 and M11 from runs of it. Rows C1 to C4 come from the review of the low-power clock trees of release 2.0 (doc/plan.rst, section Clock trees), and C5 and C6 from trial t13. Bench runs are named by their plusargs (tb/suining_tpi_tb.sv).
+The plan was reviewed against the requirements before design work started, and again later by reading the plan and the requirements alone. Each row is a fault that the reviewers showed with a concrete case, the fix now in the plan or the specification, and the test or run that covers it. Rows M1 to M9 come from the review of metal revision 1 (doc/plan.rst, section Metal revision 1), and M10 and M11 from runs of it. Rows C1 to C4 come from the review of the low-power clock trees of release 2.0 (doc/plan.rst, section Clock trees), C5 and C6 from trial t13, and C7 from the release run r23. Bench runs are named by their plusargs (tb/suining_tpi_tb.sv).
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +317,8 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
      - major
      - flow/eco1.py apply routes again, with the touched nets, every signal net whose Metal1 or Metal2 shapes cross a newly used spare output, stops on one with a shape on a held layer, and leaves clock nets; nets_rerouted is bounded by the 35 nets that this gives on the low-power base (doc/plan.rst, section Metal revision 1).
      - sign-off LVS and routing of suining_tpi_eco1 on t13 (failed, 3 shorts), then on trial t14 with the fix (runs/eco1_t14.rst: LVS and routing passed, 11 nets added) and the release run
+   * - C7
+     - Found by a run, not by the review: the views' SDC gave the clock pins no driving cell while sign-off drives them from an sg13g2_buf_8, so the views' clocks reach the registers 23 ps earlier. A port budgeted from a clock pin itself keeps that difference: in the release run r23 the worst hold in func at slow, smp_valid to u_ingress/word_valid, read 24.16 ps better in the views, and the views' comparison failed on both levels.
+     - major
+     - The views' SDC keeps sign-off's driving cell on the clock pins and its arrivals are measured with it, while the timing models are still written without it (flow/views/session.tcl, model.tcl, sdc.py).
+     - views comparison of r23 (failed), trial t15 on r23's database (runs/views_t15.rst: 0.00 ps in both judged figures), and the next release run

@@ -200,7 +200,7 @@ The views count every arc from the clock edge at the block's pin and take it to 
 
 The sample port counts from the clk_smp pin, since the deserializer launches each word on the edge that it forwards with it. Every other port budget counts from the mean arrival, so the chip's registers at the far end of the candidate, qualify, record and APB ports must be clocked at that time. The chip's tree must therefore reach the block's clock pin earlier than those registers by the block's mean arrival, for example by 2.145 ns for clk_smp at slow. The insertion arcs of the models give a tree builder that latency for the pin.
 
-The sign-off constraints drove each clock pin from an sg13g2_buf_8, which puts clk_smp's mean arrival 23 ps later at slow than the views do (2.168 ns in the sign-off run against 2.145 ns, run r17).
+The sign-off constraints drive each clock pin from an sg13g2_buf_8, which puts clk_smp's mean arrival 23 ps later at slow than the timing models do (2.168 ns in the sign-off run against 2.145 ns, run r17). Up to release 2.0 the views' SDC gave the clock pins no driving cell either, and its arrivals were the models'; a port budgeted from a clock pin itself, such as the sample port, then read its hold 24 ps better in the views than in sign-off (release run r23, runs/release_r23.rst), and the views of release 2.0 carry that difference. On the main line after release 2.0 the views' SDC keeps sign-off's driving cell on the clock pins and its arrivals are measured with it, so that the views time the ports as sign-off does (trial t15, runs/views_t15.rst); the models are still written without it.
 
 Port budgets
 ------------
@@ -247,7 +247,7 @@ The budgets are those of the interface specification, as the sign-off constraint
      - 0 min and 10.0 max from the mean arrival, in and out
      - in 2.269 / 10.988, out -0.988 / 7.731
 
-Inputs are driven by sg13g2_buf_2 and outputs carry 20 fF in the sign-off constraints, and the views' SDC keeps both. Its clock pins have no driving cell, as described above.
+Inputs are driven by sg13g2_buf_2 and outputs carry 20 fF in the sign-off constraints, and the views' SDC keeps both. Its clock pins keep sign-off's sg13g2_buf_8 from the main line after release 2.0, and had none up to it, as described above.
 
 Resets
 ------
@@ -380,17 +380,17 @@ For integration nothing else changes. The pins, the outline, the abstract, the s
 
 The clk_smp tree has no skew margin left: in r21 its sinks spread over 0.5996 ns at func slow against 0.6 ns, from u_hist_4's clock pins at 2.171 ns (a lead of 0.408 ns, just over the 0.4 ns window) to a gated flop of pipe 1 at 2.770 ns. The flops alone spread over 0.553 ns. A fix that adds a sink to the tree, or delays a late branch, breaks the limit unless it also brings u_hist_4's clock later. About 50 ps more in u_hist_4's clock chain would take the spread back to the flops' own 0.553 ns and put its lead inside the window too (an estimate from r21's arrivals, not a run). A metal fix could add it with a buffer of a spare group near the chain, at the cost of routing a clock net again, and revision 1 does not, since it adds no sink and leaves the tree as it is.
 
-Low-power base
---------------
+Low-power base, release 2.0
+---------------------------
 
-The low-power base, which is to become release 2.0, rebuilds the clock trees for power and for a skew margin and changes nothing at the pins: the ports, their order and shapes, the outline, the macro placement, the register map and the ID values (0x5450_4902 in the base, 0x5450_4912 with revision 1) stay as they are. What the chip sees changes in its figures only. The figures below are from trial t13 (commit 22a5f6d, runs/trial_t13.rst) against release 1.4's run r22; the release run will give the figures and views to hand over.
+Release 2.0, the low-power base, rebuilds the clock trees for power and for a skew margin and changes nothing at the pins: the ports, their order and shapes, the outline, the macro placement, the register map and the ID values (0x5450_4902 in the base, 0x5450_4912 with revision 1) stay as they are. What the chip sees changes in its figures only. The figures below are from its release run r23 (commit 5ccf821, runs/release_r23.rst), whose layout is trial t13's shape for shape, against release 1.4's run r22.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.4 (r22)
-     - low-power base (t13)
+     - release 2.0 (r23)
    * - power on the bench workload at typical
      - 86.6 mW, of which 52.8 mW in the clock trees
      - 64.0 mW, of which 30.4 mW in the clock trees
@@ -451,7 +451,7 @@ Views
 
 The netlist, the SPEF and the SDC serve flat timing of the chip. Read as they are into OpenSTA with the kit's slow Liberty files, the netlist, the slow SPEF and the func SDC gave the worst setup and hold slack that sign-off found in mode func at slow in run r11 (-0.439 and -0.471 ns). That comparison was not repeated on r14 or r17.
 
-Each timing model is written in an OpenROAD session of its own, with the extraction of its corner and the sign-off constraints of its mode, since a session with several corners gives a fast model the slow corner's clock-to-output. The constraints there have no driving cell on the clock pins, because write_timing_model counts it into every arc.
+Each timing model is written in an OpenROAD session of its own, with the extraction of its corner and the sign-off constraints of its mode, since a session with several corners gives a fast model the slow corner's clock-to-output. The constraints there have no driving cell on the clock pins while the model is written, because write_timing_model counts it into every arc; the session then drives them as sign-off does to measure the arrivals for the views' SDC (from the main line after release 2.0).
 
 The models differ from sign-off's flat timing in ways that the chip must allow for:
 

@@ -23,8 +23,11 @@ puts -nonewline $handle $text
 close $handle
 
 # MEAN CLOCK ARRIVAL
-# At the registers, counted from the clock pin. The views' SDC moves the port
-# budgets to the pins with these.
+# At the registers, counted from the clock source, with the clock pins driven
+# as in sign-off. The views' SDC keeps those drives and moves the port budgets
+# to the pins with these arrivals, so that it times the ports as sign-off does.
+if {![llength $::clock_port_drives]} { error "views: the constraints of $mode drive no clock pin" }
+foreach drive $::clock_port_drives { set_driving_cell {*}$drive }
 set figures [open $::env(VIEWS_LATENCY) w]
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   puts $figures [format "%s %s %s %.4f" $mode $corner $clock [mean_clock_arrival $clock]]

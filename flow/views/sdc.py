@@ -92,6 +92,7 @@ def main():
     # narrowest window that the block accepts and an output the widest window
     # in which it may change.
     references = {}
+    driven = set()
     out = []
     used_clocks = []
     for number, line in enumerate(lines, 1):
@@ -117,21 +118,17 @@ def main():
                 used_clocks.append(clock)
             line = f"{indent}{command} -clock {clock} {side} {delay:.3f} {rest}  ;# budget {budget:g} ns from the mean arrival"
         elif "set_driving_cell" in line and set(port_names(line, variables)) & clock_ports:
-            out.append("# The chip's tree drives the clock pins, so they get no driving cell here.")
-            continue
-        elif re.match(r"\s*set clock_ports ", line):
-            continue
+            out.append("# The clock pins keep sign-off's driving cell, with which the arrivals above")
+            out.append("# were measured; the chip's own tree takes its place at the chip.")
+            driven.update(set(port_names(line, variables)) & clock_ports)
         for word in REFUSED:
             if word in line and not line.lstrip().startswith("#"):
                 fail(f"line {number} still needs the sign-off command's SDC procedures: {line.strip()}")
         out.append(line)
     while out and not out[0].strip():
         out.pop(0)
-    if "$clock_ports" in "\n".join(out):
-        fail("$clock_ports is still used after its driving cell was dropped")
-    for line in out:
-        if "set_driving_cell" in line and set(port_names(line, variables)) & clock_ports:
-            fail(f"a clock port keeps a driving cell: {line.strip()}")
+    if driven != clock_ports:
+        fail(f"clock pins without sign-off's driving cell: {' '.join(sorted(clock_ports - driven)) or '-'}")
 
     # LATENCY TABLE
     header = [
@@ -139,9 +136,9 @@ def main():
         f"# {args.database}; do not edit.",
         "#",
         "# CLOCK LATENCY",
-        "# Port delays count from the clock edge at the block's pin. The budgets count",
-        "# from the mean arrival at the block's registers, which is taken to be (ns",
-        "# after the pin):",
+        "# Port delays count from the clock edge at the input of the clock pin's",
+        "# driving cell. The budgets count from the mean arrival at the block's",
+        "# registers, which is taken to be (ns after that edge):",
     ]
     corners = [corner for corner in ("slow", "typ", "fast") if any(corner in arrivals.get(clock, {}) for clock in used_clocks)]
     header.append("#   " + f"{'clock':10s}" + "".join(f"{corner:>8s}" for corner in corners))

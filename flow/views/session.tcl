@@ -37,7 +37,11 @@ read_parasitics $spef
 
 # CONSTRAINTS
 # write_timing_model counts a clock port's driving cell into every arc, and the
-# chip drives the clock pins with its own tree, so the clock ports get none.
+# chip drives the clock pins with its own tree, so the clock ports get none
+# while the model is written. The left-out drives are kept in
+# ::clock_port_drives, so that the arrivals for the views' SDC are measured
+# with them, as sign-off measures its own.
+set ::clock_port_drives {}
 rename set_driving_cell sdc_driving_cell
 proc set_driving_cell {args} {
   set clock_sources {}
@@ -45,10 +49,12 @@ proc set_driving_cell {args} {
     foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
   }
   set kept {}
+  set left {}
   foreach port [lindex $args end] {
-    if {[get_full_name $port] ni $clock_sources} { lappend kept $port }
+    if {[get_full_name $port] ni $clock_sources} { lappend kept $port } else { lappend left $port }
   }
   if {[llength $kept]} { sdc_driving_cell {*}[lrange $args 0 end-1] $kept }
+  if {[llength $left]} { lappend ::clock_port_drives [concat [lrange $args 0 end-1] [list $left]] }
 }
 # A model arc counts from the pin, whatever clock launches the data there. The
 # SDC budgets scan_in against clk_smp in func mode, and its hold false paths

@@ -23,8 +23,8 @@ def main():
     figures = json.loads(report.read_text()).get("figures", {})
     failures = []
     # Only the judged cases must agree. The SDC's port delays are one number for
-    # every corner, taken from the arrival that bounds each window, and its
-    # clock pins have no driving cell, so elsewhere the figures may differ.
+    # every corner, taken from the arrival that bounds each window, so
+    # elsewhere the figures may differ.
     print(f"  {'mode':<6} {'corner':<6} {'check':<6} {'sign-off ns':>12} {'views ns':>10} {'diff ps':>8}  {'':<8}  path")
     for case in args.cases:
         mode, corner = case.split(":")
