@@ -227,7 +227,7 @@ The clock networks draw most of the block's power, and the power table of the re
 
 The flops' own clock pins (17.6 mW for 8,645 flops) and the SRAMs (8.1 mW) are fixed by the RTL. The scan_clk legs, which toggle at 25 MHz in the workload although no mux selects them in functional mode, take 0.07 mW.
 
-The tree is therefore built from sg13g2_buf_2 to sg13g2_buf_16 with sg13g2_buf_4 leaves and no dummy loads. A sg13g2_buf_4 drives eight flop clock pins (3 fF each) and 50 um of wire, about 35 fF, with an edge well under 100 ps at typical. On the same placement and activity, the tree step's estimate fell from 85.2 to 62.4 mW (trial t11, runs/tree_trials_t5.rst), so the block is expected near 64 mW at sign-off against the target of 78.0 mW. The clock nets keep the default width and spacing on Metal2 to Metal5. Their wire is 42 pF in t4, about a third of the clock cells' switching power, and a rule of double width would add to it.
+The tree is therefore built from a buffer list of sg13g2_buf_2 to sg13g2_buf_16 with sg13g2_buf_4 leaves and no dummy loads. On the built tree (release run r23) the tree builder took sg13g2_buf_16 for all 391 trunk buffers and for 14 of the 1,030 leaves, so the trunk's 11.6 mW is as in release 1.4; smaller trunk buffers are left for a later base. A sg13g2_buf_4 drives eight flop clock pins (3 fF each) and 50 um of wire, about 35 fF, with an edge well under 100 ps at typical. On the same placement and activity, the tree step's estimate fell from 85.2 to 62.4 mW (trial t11, runs/tree_trials_t5.rst), so the block is expected near 64 mW at sign-off against the target of 78.0 mW. The clock nets keep the default width and spacing on Metal2 to Metal5. Their wire is 42 pF in t4, about a third of the clock cells' switching power, and a rule of double width would add to it.
 
 The RTL stays as it is. Among the ungated groups, the dispatch, calibration control and ingress registers take 10.5 mW together, and a register enable that is low for most of the workload could gate some of them. The tree alone meets the target, so no clock gate was added.
 

@@ -39,6 +39,11 @@ Each release is a tag on the commit that its release run built from a fresh clon
      - r22
      - SIGNOFF PASS suining_tpi, 29 passed, and SIGNOFF PASS suining_tpi_eco1, 30 passed (30 and 31 with --release)
      - metal revision 1 (the counters' clear and the ID) on release 1.3's layout, in seven masks
+   * - 2.0 (v2.0)
+     - 5ccf821
+     - r23
+     - SIGNOFF PASS suining_tpi, 29 passed, and SIGNOFF PASS suining_tpi_eco1, 30 passed (30 and 31 with --release); `make signoff` exited 2 on the views' comparison of both levels (24 ps of hold at the sample port, fixed after the tag, t15)
+     - the low-power base: clock trees rebuilt for power (63.983 mW for 86.635, clock 30.352 mW for 52.849) and a clk_smp skew margin (0.454 ns for 0.598), SRAM clock slew 42.8 ps at most; revision 1 carried onto it with the nets across its spare outputs routed again
 
 Run table
 ---------
@@ -336,6 +341,24 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - main rules clean, LVS clean; 30 passed, record failed (release 1.4's figures)
      - 1.225 mm2
      - eco1_t14.rst
+   * - r23
+     - release run of release 2.0 (commit 5ccf821, fresh clone, 8 threads, --record): the low-power base to GDS with its ECO stage, revision 1's ECO on it, sign-off, own checks and views of both levels; the same shapes as t13 and t14
+     - extracted: +0.033 ns func slow (base), +0.035 ns (revision 1), every mode and corner met
+     - 0.00 ns
+     - +0.101 ns shift fast, both levels, every mode and corner met
+     - 0 (global route), 0 router violations, 0 antenna nets; revision 1: no cell added, removed, resized or moved, 35 nets routed again (34 by the frozen check), no base or held layer changed (layer XOR)
+     - main rules clean (extra rules clean on the same shapes, t13); SIGNOFF PASS suining_tpi (29 passed) and suining_tpi_eco1 (30 passed), records written; power 63.983 mW, clock skew 0.454 ns; views' comparison failed on both levels (24 ps, clock pins without driving cell)
+     - 1.225 mm2
+     - release_r23.rst
+   * - t15
+     - the views of r23's base written again with sign-off's clock drive in their SDC (the main line after release 2.0), views check, comparison and their bad inputs
+     - views: +0.033130 ns func slow, as sign-off
+     - not applicable
+     - views: +0.141674 ns func slow, as sign-off
+     - not applicable
+     - views check and comparison passed (0.00 ps in both judged figures); both bad inputs failed as intended
+     - as r23
+     - views_t15.rst
 
 The trial runs past placement (c1 to c3 for the clock trees, g1 to g3 for global route) are on the placement of r5 and have their own record, cts_trial.rst. The best of them, c3, reached setup -0.156 ns (TNS -0.67 ns) and hold +0.050 ns after the tree, with hold buffers at 1.88% of the cell area, and a quick global route of it overflowed 916 times.
 

@@ -52,7 +52,7 @@ Release 1.4's figures are run t4's, which equal r22's to the last digit (runs/po
      - 11.59, 9.77, 2.07, 0, 0.44, 5.33 mW
    * - clk_smp tree buffers
      - 305 trunk and 1,213 leaf sg13g2_buf_16, 787 dummy loads, 24 sg13g2_buf_4 in SRAM chains
-     - 391 trunk (sg13g2_buf_2 to sg13g2_buf_16), 1,030 sg13g2_buf_4 leaves, 93 delay stages, 35 sg13g2_buf_8 in SRAM chains
+     - 391 trunk sg13g2_buf_16, 1,016 sg13g2_buf_4 and 14 sg13g2_buf_16 leaves, 93 sg13g2_buf_16 delay stages, 35 sg13g2_buf_8 in SRAM chains (corrected from the clock-power table's cell counts by master: the tree builder took sg13g2_buf_16 for every trunk buffer although its list starts at sg13g2_buf_2)
    * - gate clones
      - 2,968
      - 2,245

@@ -2,28 +2,26 @@
 
 Suining-TPI is the trigger-time interpolator of one channel of a four-channel oscilloscope acquisition ASIC. It takes the channel's 960 MS/s stream as eight 10-bit samples per 120 MHz clock, flags trigger crossings to the trigger sequencer, and for each crossing that the sequencer qualifies it corrects the four interleaved sub-converters' gain, offset and skew and bisects an 8-tap sinc interpolation to 1/256 of a sample. It is one flat block in IHP SG13G2 with ten SRAM macros, built with OpenROAD-flow-scripts and the project's own floorplan, grid, clock, scan and repair scripts.
 
-<img src="runs/route_t13.png" width="240" alt="Routed block of trial t13, the low-power base: macros dark grey in the east column with their registers in bands along the pin edges, pipe 0 red in the north, pipe 1 orange in the south, dispatch and history blue, record FIFO green, spare-cell groups black">
+<img src="runs/route_r23.png" width="240" alt="Routed block of release 2.0: macros dark grey in the east column with their registers in bands along the pin edges, pipe 0 red in the north, pipe 1 orange in the south, dispatch and history blue, record FIFO green, spare-cell groups black">
 
-Routed block of trial t13 after its ECO stage (cells coloured by unit, macros dark grey, spare-cell groups black, fill left out).
+Routed block of release run r23 (release 2.0) after its ECO stage (cells coloured by unit, macros dark grey, spare-cell groups black, fill left out).
 
 ## Status
 
-The last release is 1.4 (tag v1.4, commit 5b47b06, run r22): SIGNOFF PASS for the base, suining_tpi, and for metal revision 1, suining_tpi_eco1. Every release, with its commit, run and verdicts, is in runs/README.rst.
-
-The main line holds the low-power base that is to become release 2.0. The RTL, constraints, outline, pins, macro placement, scan chains and spare grid are release 1.4's, and the clock trees are rebuilt for power and for a skew margin (doc/plan.rst, section Clock trees; runs/power_t4.rst for the power table that chose the fixes). Its trial t13 (commit 22a5f6d, runs/trial_t13.rst) passed every sign-off check of the base except the record, which holds release 1.4's figures until the release run writes new ones, and every own check except the pending SRAM clock lead. The figures below are t13's. The release run of 2.0, one `make signoff` from a fresh clone, has not been made.
+The last release is 2.0 (tag v2.0, commit 5ccf821, release run r23, runs/release_r23.rst): SIGNOFF PASS for the base, suining_tpi, and for metal revision 1, suining_tpi_eco1, from one `make signoff` of a fresh clone. Release 2.0 is the low-power base: release 1.4's RTL, constraints, outline, pins, macro placement, scan chains and spare grid, with the clock trees rebuilt for power and for a skew margin (doc/plan.rst, section Clock trees), and revision 1 carried onto it. Every release, with its commit, run and verdicts, is in runs/README.rst.
 
 Open:
 
-- Revision 1 is not yet carried onto the new base: its ECO shorted three new nets to wires that the new base routes over spare group c04r08 (runs/trial_t13.rst, doc/design_review.rst C6).
-- The SRAM clock lead misses 0.2 ns at seven macros (0.121 to 0.198 ns at slow), pending in signoff/pending.
+- `make signoff` of r23 exited 2: the views of both levels failed their comparison with sign-off, reading the sample port's hold 24 ps better, since their SDC gave the clock pins no driving cell (doc/design_review.rst C7). The main line fixes the views (trial t15, runs/views_t15.rst); the next release run will show it on both levels.
 - Setup margin fell from +0.088 to +0.033 ns on the clock gates' enable paths (doc/design_review.rst C5).
-- The kit's extra DRC rules have not run to the end on a layout with spares and the new tree; the last clean run is r15's GDS.
+- The SRAM clock lead misses 0.2 ns at seven macro pins (0.121 to 0.198 ns at slow), pending in signoff/pending.
+- Every clk_smp trunk buffer is an sg13g2_buf_16 (11.6 mW of the 30.4 mW of clock power).
 
 ## Targets and results
 
-Base, suining_tpi. Release 1.4 from r22 (and r21 where marked), the low-power base from trial t13.
+Base, suining_tpi: release 1.4 from r22 (and r21 where marked), release 2.0 from r23.
 
-| target | specification | release 1.4 (r22) | low-power base (t13) |
+| target | specification | release 1.4 (r22) | release 2.0 (r23) |
 |---|---|---|---|
 | throughput | at most 4.0 clk_smp clocks per record | 4.00 | 4.00 |
 | power, bench workload, typical | at most 78.0 mW (release 2.0) | 86.6 mW, clock 52.8 mW | 64.0 mW, clock 30.4 mW |
@@ -37,12 +35,20 @@ Base, suining_tpi. Release 1.4 from r22 (and r21 where marked), the low-power ba
 | port skew | 0.5 ns func, 1.2 ns shift | 0.344 ns func (r21) | 0.262 ns |
 | electrical, routing, antennas | Liberty and SDC limits, no router violation, no antenna | met | met |
 | static IR drop | 3% per rail | 0.43% | 0.35% |
-| DRC and LVS | the kit's decks | main rules clean, LVS clean | main rules clean, LVS clean |
+| DRC and LVS | the kit's decks | main rules clean, LVS clean | main rules clean (extra rules clean on the same shapes, t13), LVS clean |
 | utilization | 52% at floorplan | 51.97% (floorplan of r14), 1.298 mm2 of cells at the end | the same floorplan, 1.225 mm2 of cells at the end |
 | outline | die 1660.32 x 2491.02 um | met | met |
 | scan, four-state reset, bench, coverage, mutants, equivalence, gate-level simulation | eight chains shift; no unknown control output; every run passes; 90% coverage | met | met |
 
-Metal revision 1, suining_tpi_eco1: in release 1.4 (r22) SIGNOFF PASS with no cell added, removed, resized or moved, 24 nets rerouted, seven masks changed (Metal1 to Metal4, Via1 to Via3), setup +0.087 ns and hold +0.109 ns. On t13's base its ECO passed the frozen check (13 of 13) but failed LVS on three shorts (runs/trial_t13.rst).
+Metal revision 1, suining_tpi_eco1: release 1.4 from r22, release 2.0 from r23.
+
+| target | specification | release 1.4 (r22) | release 2.0 (r23) |
+|---|---|---|---|
+| cells added, removed, resized, moved | none | 0 | 0 |
+| nets routed again | only those that the change touches | 24 | 35 (the 24 of the mapping and 11 across the used spare outputs; 34 by the frozen check) |
+| masks changed | Metal1 to Metal4 and Via1 to Via3 at most | met (layer XOR) | met (layer XOR) |
+| setup and hold, every mode and corner | no violation | +0.087 / +0.109 ns | +0.035 / +0.101 ns |
+| power, skew, every base limit | as the base | met | met, 63.985 mW, 0.454 ns |
 
 ## Building and testing
 
@@ -52,9 +58,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff` on lock, design, bench, mutants and coverage, the four-state simulations and their bad inputs, the mutant survivors' claim checkers (`make claims-bad`), the flow through placement with `signoff --early` and the floorplan check on good and broken floorplans, the spare report, the layer XOR on generated layouts (`make layerxor-bad`, which must pass a metal-only change and fail a moved cell and a change on a held metal layer), and revision 1's patched sources through lock, design and bench (`make eco1-check`). It took 8 minutes 4 seconds on a clean clone of commit 9ebf996 with an empty HOME.
+It runs `signoff` on lock, design, bench, mutants and coverage, the four-state simulations and their bad inputs, the mutant survivors' claim checkers (`make claims-bad`), the flow through placement with `signoff --early` and the floorplan check on good and broken floorplans, the spare report, the layer XOR on generated layouts (`make layerxor-bad`, which must pass a metal-only change and fail a moved cell and a change on a held metal layer), and revision 1's patched sources through lock, design and bench (`make eco1-check`). It took 7 minutes 36 seconds on a clean clone of commit 83e0220 with an empty HOME.
 
-`make signoff` builds the base to GDS with its ECO stage (`make eco`), signs it off, runs the own checks (`make own-checks`: clock report with the SRAM leads and slews, hold-buffer split, scan trace, SRAM paths, floorplan, scan shift and four-state simulations), their bad inputs (`make own-checks-bad`) and the hand-off views (`make views`), then does the same for revision 1 on the same build, and ends with the layer XOR of the two levels' GDS files, which fails on a change outside revision 1's layers. Every part runs, also after another has failed, and the target fails when any part fails. An own check's miss that stands in signoff/pending prints FAIL (pending) and does not fail the target. Each stage reruns only when the content of its inputs changes, and `build/` is a link to a folder outside the checkout, so that every build starts from the committed files. In release run r22 everything took 5 hours 18 minutes at 8 threads; on the present machine t4 built the base to its ECO stage in 91 minutes.
+`make signoff` builds the base to GDS with its ECO stage (`make eco`), signs it off, runs the own checks (`make own-checks`: clock report with the SRAM leads and slews, hold-buffer split, scan trace, SRAM paths, floorplan, scan shift and four-state simulations), their bad inputs (`make own-checks-bad`) and the hand-off views (`make views`), then does the same for revision 1 on the same build, and ends with the layer XOR of the two levels' GDS files, which fails on a change outside revision 1's layers. Every part runs, also after another has failed, and the target fails when any part fails. An own check's miss that stands in signoff/pending prints FAIL (pending) and does not fail the target. Each stage reruns only when the content of its inputs changes, and `build/` is a link to a folder outside the checkout, so that every build starts from the committed files. Once the base's sign-off has written its record, the revision's sign-off, the layer XOR and the base's views run beside the base's own checks. In release run r23 everything took 2 hours 50 minutes at 8 threads, 1 hour 43 minutes of it to the base's ECO database.
 
 Other targets: `make clock-power` sums a database's power by clock, part of the tree, load and unit from the sign-off command's activity and instance power (flow/power_table.py); `make model` regenerates the committed test data; `make place` runs the flow through placement; `make flow-report` prints the placed timing and size.
 
