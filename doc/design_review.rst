@@ -310,8 +310,8 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
    * - C5
      - Found by a run, not by the review: the delay ahead of the ungated subtree also delays the registers that drive the gate clones' enables, while the clones' clock pins stay early. In trial t13 the worst setup path, u_regs.pipe_mem_req[0] to a pipe-0 clone's enable, fell from +0.088 to +0.033 ns at func slow.
      - minor
-     - Open: the enable registers' leaves can be fed from above the delay, as C3 proposes for the port registers, or the repair can hold a setup margin on the gating checks.
-     - sign-off slack of trial t13 (runs/trial_t13.rst) and of the release run
+     - Open: the enable registers' leaves can be fed from above the delay, as C3 proposes for the port registers. A setup margin in the repair does not recover it: in r23 the ECO stage's repair, with 0.05 ns of margin, ended with this endpoint as its worst at a WNS of 0.054 ns in its own table after 303 iterations, 10 resized cells and 2 buffers (+0.033 ns extracted).
+     - sign-off slack of trial t13 (runs/trial_t13.rst) and of the release run r23 (runs/release_r23.rst: +0.033130 ns)
    * - C6
      - Found by a run, not by the review: on t13's base the new base routes mem_addr[6], _05752_ and _05779_ over spare group c04r08 on Metal2, and revision 1's ECO, which holds every untouched wire, shorted three of its new nets to them at the spares' outputs.
      - major

@@ -234,6 +234,6 @@ Open
 ----
 
 - The views' comparison failed on both levels (above); fixed after the release (runs/views_t15.rst).
-- Setup margin on the clock gates' enable paths: +0.033 ns against release 1.4's +0.088 ns (doc/design_review.rst, C5).
+- Setup margin on the clock gates' enable paths: +0.033 ns against release 1.4's +0.088 ns (doc/design_review.rst, C5). The ECO stage's setup repair, which keeps a margin of 0.05 ns, worked on this endpoint for 303 iterations (10 cells resized, 2 buffers inserted) and ended with it as its worst endpoint at a WNS of 0.054 ns in its own table, on its estimate; sizing did not recover it, and 0.033 ns remained once extracted; the launch register's clock, 0.12 ns behind the clones' clock pins, does.
 - The SRAM clock lead: seven pins under 0.2 ns at slow, pending in signoff/pending.
 - Every clk_smp trunk buffer is an sg13g2_buf_16 (11.6 mW): the tree builder took the largest buffer of its list for the whole trunk.
