@@ -90,7 +90,7 @@ Every check passed but the record, which holds release 1.4's revision and fails 
      - 4,427,594 um
    * - run time, 4 threads
      - -
-     - 15 minutes (ECO); sign-off stopped with the session after 35 minutes, once LVS and routing had failed
+     - 15 minutes (ECO); sign-off stopped after 35 minutes, when the machine's processes were stopped, once LVS and routing had failed
      - 15 minutes (ECO), 41 minutes (sign-off)
 
 The close-up runs/eco1_t14_closeup.png (flow/eco1_picture.py, window 650 to 720 um by 1260 to 1310 um, group c04r08 in the middle) shows the changed shapes of t14's GDS against the base in red.

@@ -6,7 +6,7 @@ In the release run r23 the views of both levels failed their OpenSTA comparison:
 The change (flow/views/session.tcl, model.tcl, sdc.py, sta_compare.py):
 
 - The timing models are still written without a driving cell on the clock pins, since write_timing_model counts it into every arc.
-- The session keeps the clock pins' drives that it leaves out, and sets them again after the model is written, so that the mean arrivals for the views' SDC are measured with the clock pins driven as in sign-off.
+- The OpenROAD session of each model keeps the clock pins' drives that it leaves out, and sets them again after the model is written, so that the mean arrivals for the views' SDC are measured with the clock pins driven as in sign-off.
 - The views' SDC keeps sign-off's set_driving_cell on the clock pins, and sdc.py fails if a clock pin lacks it. Its header now counts the port delays from the clock edge at the input of the clock pin's driving cell.
 
 Trial t15 ran `make views` of the changed scripts in a checkout of its own on r23's base database, extraction and sign-off report (VIEWS_ODB, VIEWS_SPEF_DIR and SIGNOFF_OUT naming r23's build, VIEWS_THREADS=2), from 03:24 to 03:35 UTC on 2026-12-24. The arrivals now equal sign-off's to the fourth digit (clk_smp 2.5169, clk_sys 1.1032, pclk 0.8430 ns at slow; r23's views: 2.4939, 1.0801, 0.8199 ns). The structural check passed ("views check: PASS"), and the comparison:
