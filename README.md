@@ -10,6 +10,8 @@ Routed block of release run r23 (release 2.0) after its ECO stage (cells coloure
 
 The last release is 2.0 (tag v2.0, commit 5ccf821, release run r23, runs/release_r23.rst): SIGNOFF PASS for the base, suining_tpi, and for metal revision 1, suining_tpi_eco1, from one `make signoff` of a fresh clone. Release 2.0 is the low-power base: release 1.4's RTL, constraints, outline, pins, macro placement, scan chains and spare grid, with the clock trees rebuilt for power and for a skew margin (doc/plan.rst, section Clock trees), and revision 1 carried onto it. Every release, with its commit, run and verdicts, is in runs/README.rst.
 
+Closed in release 2.0 (figures from r23, commit 5ccf821): the power target (63.983 mW against at most 78.0 mW), the clk_smp skew target (0.454 ns by sign-off, 0.476 ns by the own report, against 0.55 ns), the SRAM clock slew (42.8 ps at most against 150 ps, no longer pending), and revision 1 on the new base (SIGNOFF PASS, with the nets across its spare outputs routed again, doc/design_review.rst C6).
+
 Open:
 
 - `make signoff` of r23 exited 2: the views of both levels failed their comparison with sign-off, reading the sample port's hold 24 ps better, since their SDC gave the clock pins no driving cell (doc/design_review.rst C7). The main line fixes the views (trial t15, runs/views_t15.rst); the next release run will show it on both levels.
