@@ -71,7 +71,7 @@
       "tests/cases/phase_table.hex",
       "tests/cases/record_vectors.hex"
     ],
-    "seconds": 18,
+    "seconds": 22,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

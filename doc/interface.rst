@@ -294,7 +294,7 @@ The registers are in the clk_smp domain behind the register bridge. paddr[1:0] i
    * - 0x000
      - ID
      - RO
-     - 0x5450_4900 plus the number of pipes, plus 0x10 times the metal revision (see `Metal revision 1`_)
+     - 0x5450_4920 plus the number of pipes. Bits [7:4] give the design revision, 2.
    * - 0x004
      - CTRL
      - RW
@@ -366,15 +366,7 @@ The registers are in the clk_smp domain behind the register bridge. paddr[1:0] i
 
 After each MEM_CMD access the word address advances by one (modulo 256, the target unchanged), so a table loads with one MEM_ADDR write and then pairs of data writes and a command. A MEM_CMD with target 5 to 7, with a table of an absent pipe, or with a table of a running pipe ends with PSLVERR, accesses nothing and leaves the address unchanged. A pipe is running while its pipe_en bit is 1 or it still holds a crossing (STATUS.pipe_busy). A calibration access waits with PREADY low while the loader reads the memory.
 
-A counter write on the same edge as an increment leaves the counter at 0 in the base layout. Revision 1 changes this (see `Metal revision 1`_).
-
-Metal revision 1
-----------------
-
-Revision 1 is a change of the metal layers only. It changes two things that software sees, and nothing else in the function, the ports, the clocks or the modes.
-
-- A write to QDROP_FULL, QDROP_STALE or REC_COUNT on the same clk_smp edge as an increment of that counter leaves the counter at 1, so that the increment on the clearing write's own edge is kept. A write on an edge without an increment leaves 0, as in the base. The increment that counts here is the event itself (a qualify dropped for that reason, or a record written into the FIFO), also when QDROP_FULL or QDROP_STALE stands at 0xFFFF. Without a write the QDROP counters still stop at 0xFFFF and REC_COUNT still wraps.
-- ID bits [7:4] carry the metal revision: 0 in the base and 1 in revision 1. With two pipes ID reads 0x5450_4902 in the base and 0x5450_4912 in revision 1.
+A write to QDROP_FULL, QDROP_STALE or REC_COUNT on the same clk_smp edge as an increment of that counter leaves the counter at 1, so that the increment on the clearing write's own edge is kept. A write on an edge without an increment leaves 0. The increment that counts here is the event itself (a qualify dropped for that reason, or a record written into the FIFO), also when QDROP_FULL or QDROP_STALE stands at 0xFFFF. Without a write the QDROP counters stop at 0xFFFF and REC_COUNT wraps. A write clears only the counter that it addresses, so an increment of another counter on the same edge counts as usual.
 
 .. list-table::
    :header-rows: 1
@@ -382,35 +374,23 @@ Revision 1 is a change of the metal layers only. It changes two things that soft
    * - counter before the edge
      - write on the edge
      - increment on the edge
-     - base
-     - revision 1
+     - counter after the edge
    * - n
      - yes
      - no
      - 0
-     - 0
    * - n
      - yes
      - yes
-     - 0
-     - 1
-   * - 0xFFFF (QDROP_FULL, QDROP_STALE)
-     - yes
-     - yes
-     - 0
      - 1
    * - 0xFFFF (QDROP_FULL, QDROP_STALE)
      - no
      - yes
-     - 0xFFFF
      - 0xFFFF
    * - 0xFFFF (REC_COUNT)
      - no
      - yes
      - 0
-     - 0
-
-A write clears only the counter that it addresses, so an increment of another counter on the same edge counts as usual. Software tells the revisions apart by ID[7:4].
 
 Note that a read followed by a clearing write still loses the increments that land between the edge that captures the read and the edge of the write, about 20 clk_smp edges at the least, since the write crosses the register bridge afterwards. Only the increment on the write's own edge is kept. A driver that needs every count reads REC_COUNT without clearing it and takes differences modulo 2^16, and reads the QDROP counters the same way while they stay below 0xFFFF.
 
@@ -429,7 +409,7 @@ Each domain has its own active-low reset, and each is synchronized inside in bot
 - rst_sys_n low drops rec_valid right after the second clk_sys edge, and no record passes until it is released. The record in the output register is one of the 16 places and counts as discarded if it did not pass. The FIFO read pointer is not moved by the reset itself. After release the read side steps its pointer up to the write pointer that it sees on release, one record per clk_sys cycle with rec_valid low, discards those records and counts them in REC_DISCARDS. rec_valid can be high from the cycle after the last step.
 - Both pointers clear only while both resets are asserted together. The two must then overlap for at least 16 clk_sys cycles so that each side sees the other in reset. The pointers and their synchronizers have no reset of their own, so at power-up both resets must be asserted together in this way.
 - presetn resets the APB half of the register bridge alone. A transfer on the bus is abandoned with the master. The held address, direction and write data are not reset, so a request that the clk_smp half is already executing completes with the values that software wrote, and a request that is still waiting (a LEVEL or CAL_SEL write, or a calibration MEM_CMD behind the loader) is cancelled when its request falls. A MEM_CMD whose memory access has started completes, and its address still advances. After presetn the bridge starts no request until the clk_smp half reports that it is idle.
-- While the clk_smp half is in reset, every APB transfer, including one already waiting, ends at once with pready and pslverr high. The flag that says so clears about four clk_smp edges and two pclk edges after rst_smp_n rises, so a transfer in the first pclk cycles after the release still ends with PSLVERR and changes nothing. After that reset a new request starts only when the clk_smp half is idle.
+- While the clk_smp half is in reset, every APB transfer, including one already waiting, ends at once with pready and pslverr high. A transfer that rst_smp_n catches ends either with PSLVERR, which does not tell whether its access took place, or as executed, a read with the register's value and a write to a read-only register with PSLVERR. The flag that says so clears about four clk_smp edges and two pclk edges after rst_smp_n rises, so a transfer in the first pclk cycles after the release still ends with PSLVERR and changes nothing. After that reset a new request starts only when the clk_smp half is idle.
 - The SRAMs are never reset. Calibration settings and phase tables survive every reset.
 
 Where requests meet
@@ -461,7 +441,7 @@ Where requests meet
      - each takes a place, and records of one pipe keep their order
    * - counters
      - register write and an increment on one edge
-     - the counter reads 0 in the base and 1 in revision 1
+     - the counter reads 1, keeping the increment
    * - LEVEL, CAL_SEL
      - two writes within 512 clk_smp cycles
      - the second waits (CAL_SEL fails if the first has not committed)

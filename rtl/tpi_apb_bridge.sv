@@ -140,12 +140,11 @@ module tpi_apb_bridge (
     end
   end
 
-  // Answer fields are held while the acknowledge is up.
-  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-    if (!rst_smp_n) begin
-      answer_rdata <= '0;
-      answer_error <= 1'b0;
-    end else if (access && access_done) begin
+  // Answer fields take no reset: pclk reads them only on the acknowledge,
+  // which can still reach it after rst_smp_n has cleared the clk_smp half,
+  // so they keep the executed access's answer until the next access ends.
+  always_ff @(posedge clk_smp) begin
+    if (access && access_done) begin
       answer_rdata <= access_rdata;
       answer_error <= access_error;
     end

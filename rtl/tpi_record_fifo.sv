@@ -206,12 +206,31 @@ module tpi_record_fifo (
   end
 
   // DISCARD COUNT TO CLK_SMP
+  // rst_sys_n clears the count on one edge, which can change several bits of
+  // its Gray code at once. clk_smp passes a synchronized value on only when
+  // two successive samples agree, so that a sample taken across the clear is
+  // never read.
+  logic [7:0] discard_gray_sampled;
+  logic [7:0] discard_gray_last;
+
   tpi_sync #(.WIDTH(8)) u_discard_sync (
     .clk   (clk_smp),
     .rst_n (rst_smp_n),
     .d     (discard_gray_sys),
-    .q     (discard_gray)
+    .q     (discard_gray_sampled)
   );
+
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      discard_gray_last <= '0;
+      discard_gray      <= '0;
+    end else begin
+      discard_gray_last <= discard_gray_sampled;
+      if (discard_gray_sampled == discard_gray_last) begin
+        discard_gray <= discard_gray_sampled;
+      end
+    end
+  end
 
   function automatic logic [4:0] to_gray5(input logic [4:0] value);
     return value ^ (value >> 1);

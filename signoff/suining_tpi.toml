@@ -70,8 +70,13 @@ reason = "four-phase handshake of the register bridge between pclk and clk_smp, 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.discard_gray_sys"]
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
 reason = "Gray-coded pointers of the record FIFO, one bit changing per update"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.discard_gray_sys"]
+reason = "Gray-coded discard count, one bit per step; rst_sys_n clears it on one edge, so clk_smp passes the synchronized count on only when two successive samples agree"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -95,7 +100,7 @@ reason = "the held access is taken in clk_smp on the synchronized request, and p
 scheme = "qualified"
 from = ["u_bridge.answer_rdata", "u_bridge.answer_error"]
 to = ["u_bridge.prdata", "u_bridge.pslverr"]
-reason = "the answer is taken in pclk on the synchronized acknowledge, and clk_smp keeps it until the request falls"
+reason = "the answer is written in clk_smp before the acknowledge rises and taken in pclk on the synchronized acknowledge; it has no reset, and no access starts again before the request has fallen, so rst_smp_n leaves it unchanged while pclk can still take it"
 
 # STRUCTURE
 [[allow]]

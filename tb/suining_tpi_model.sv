@@ -20,7 +20,10 @@ package suining_tpi_model;
   localparam logic [11:0] REG_MEM_RDATA_LO = 12'h040;
   localparam logic [11:0] REG_MEM_RDATA_HI = 12'h044;
 
-  localparam logic [31:0] ID_VALUE = 32'h5450_4902;
+  // IDENTITY
+  localparam int          PIPES          = 2;
+  localparam int          REVISION       = 2;
+  localparam logic [31:0] ID_VALUE       = 32'h5450_4900 + 32'(16 * REVISION) + 32'(PIPES);
 
   // STATUS BITS
   localparam int STATUS_CAL_PENDING  = 0;

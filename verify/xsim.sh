@@ -4,12 +4,12 @@ cd "$(dirname "$0")/.."
 
 # XSIM_OVERRIDE names a folder whose files take the place of RTL files of the
 # same name. XSIM_NETLIST runs a synthesized netlist on the kit's cell models.
-# XSIM_ID is the ID register's value that the level reads (hex, default the
-# base's 54504902; metal revision 1 reads 54504912).
+# XSIM_ID is the ID register's value that the design reads (hex, default
+# 54504922).
 work=${1:?usage: verify/xsim.sh WORK}
 override=${XSIM_OVERRIDE:-}
 netlist=${XSIM_NETLIST:-}
-expected_id=${XSIM_ID:-54504902}
+expected_id=${XSIM_ID:-54504922}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 macros=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")
 mkdir -p "$work"

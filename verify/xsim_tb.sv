@@ -6,8 +6,7 @@ module tpi_xsim_tb;
   localparam int IDLE_SMP_CYCLES   = 600;
   localparam int APB_TIMEOUT       = 64;
 
-  // The ID that the level under test reads: +id=<hex>, given by verify/xsim.sh
-  // (0x5450_4902 in the base, 0x5450_4912 in metal revision 1).
+  // The ID that the design reads: +id=<hex>, given by verify/xsim.sh
   logic [31:0] expected_id;
   initial begin
     if (!$value$plusargs("id=%h", expected_id)) begin
