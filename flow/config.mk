@@ -46,6 +46,12 @@ export ABC_AREA                = 1
 export ABC_CLOCK_PERIOD_IN_PS  = 8333
 
 # FLOORPLAN
+# The outline is fixed at RTL freeze (52% utilization of the frozen netlist):
+# die 1660.32 x 2491.02 um, core inside margins of 10.08 and 15.12 um. Every
+# build keeps it whatever its cell area; the utilization target and aspect
+# only size a floorplan when both are left empty.
+export DIE_AREA                = 0 0 1660.32 2491.02
+export CORE_AREA               = 10.08 15.12 1650.24 2475.90
 export CORE_UTILIZATION_TARGET = 52
 export CORE_ASPECT_HEIGHT      = 1.5
 export CORE_MARGIN_X           = 10.08

@@ -48,8 +48,9 @@ foreach inst [$block getInsts] {
 
 # CORE AND DIE
 # The core is a 2:3 rectangle, west edge long, holding cells and macros at the
-# target utilization. Margins in the same ratio keep the die 2:3 as well. Once
-# DIE_AREA and CORE_AREA are frozen in config.mk, they are kept as given.
+# target utilization. Margins in the same ratio keep the die 2:3 as well.
+# config.mk gives the frozen DIE_AREA and CORE_AREA, which are kept as given;
+# the sizing runs only when both are empty.
 if {[env_var_exists_and_non_empty DIE_AREA] && [env_var_exists_and_non_empty CORE_AREA]} {
   lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
   lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1

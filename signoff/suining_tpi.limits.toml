@@ -102,7 +102,9 @@ max = 4.0
 
 # OUTLINE
 # Fixed at RTL freeze: 52% utilization of the frozen netlist gives a die of
-# 1660.32 x 2491.02 um (3:2, west edge long).
+# 1660.32 x 2491.02 um (3:2, west edge long), 4,135,890 um2. A later netlist
+# keeps that outline, so the area is held from both sides.
 [[goal]]
 figure = "die_area_um2"
+min = 4135800
 max = 4136000
