@@ -31,7 +31,6 @@ model:
 # FLOW
 include flow/flow.mk
 include flow/views.mk
-include flow/eco1.mk
 
 # OWN SIMULATIONS
 include verify/verify.mk
@@ -53,53 +52,30 @@ sparecheck: place
 layerxor-bad:
 	tests/cases/layer_xor/run.sh
 
-ci: check mutants coverage xsim xsim-bad claims-bad early floorcheck floorcheck-bad sparecheck layerxor-bad eco1-check
+ci: check mutants coverage xsim xsim-bad claims-bad early floorcheck floorcheck-bad sparecheck layerxor-bad
 
 # SIGN-OFF
-# The whole layout to GDS through the ECO stage, every check of the sign-off command in both modes
-# at every corner, and then the project's own measurements on the same
-# database, and the hand-off views with their check (flow/views.mk), written
-# beside the own checks. The command's verdict is kept so that the own checks
-# and the views still run.
+# The whole layout to GDS through the ECO stage, every check of the sign-off
+# command in both modes at every corner, then the project's own measurements
+# on the same database and the hand-off views with their check
+# (flow/views.mk), which run beside the own checks. Every part runs, also
+# after another has failed, and the target fails when any part fails.
 # The database that sign-off reads: the ECO stage's repair of the routed
 # base variant on its extracted parasitics (flow/flow.mk)
 FINAL_VARIANT = eco
 FINAL_ODB = $(FLOW_WORK)/results/ihp-sg13g2/suining_tpi/$(FINAL_VARIANT)/6_final.odb
 SIGNOFF_OUT = build/signoff/suining_tpi
 
-# Revision 1 follows on the same build (flow/eco1.mk): its ECO on the base's
-# database, its sign-off configuration, its own checks with the used spares
-# listed, and its views, and the layer XOR of the two levels' GDS files. Every
-# part runs, also after another has failed. Once the base's sign-off has
-# written its figures, the revision's sign-off, the layer XOR and the base's
-# views run beside the base's own checks, and then the revision's own checks
-# beside its views; the two sign-off runs do not overlap, since each writes
-# the record with --record.
 SIGNOFF_FLAGS ?=
-ECO1_CHECKS = FINAL_VARIANT=eco1 SIGNOFF_OUT=build/signoff/suining_tpi_eco1 SPARE_USED=eco/rev1_spares.txt
-signoff: eco eco1-synth eco1
+signoff: eco
 	@mkdir -p build
 	@rm -f build/*.status
 	-$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > build/signoff.status
-	-( $(SIGNOFF) run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_eco1.log 2>&1; \
-	    echo $$? > build/signoff_eco1.status ) & \
-	  ( $(MAKE) --no-print-directory -j 1 views > build/views.log 2>&1; echo $$? > build/views.status ) & \
-	  ( python3 flow/layer_xor.py --before $(ECO_RESULTS)/6_final.gds --after $(ECO1_RESULTS)/6_final.gds --top suining_tpi \
-	    --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --held $(ECO1_HELD_LAYERS) --threads 2 \
-	    > build/layer_xor.log 2>&1; echo $$? > build/layer_xor.status ) & \
+	-( $(MAKE) --no-print-directory -j 1 views > build/views.log 2>&1; echo $$? > build/views.status ) & \
 	  $(MAKE) --no-print-directory -j 1 own-checks; echo $$? > build/own_checks.status; \
 	  $(MAKE) --no-print-directory -j 1 own-checks-bad; echo $$? > build/own_checks_bad.status; \
-	  wait; echo "VIEWS (build/views.log)"; tail -n 14 build/views.log; \
-	  echo "LAYER XOR (build/layer_xor.log)"; tail -n 1 build/layer_xor.log; \
-	  echo "SIGN-OFF OF REVISION 1 (build/signoff_eco1.log)"; tail -n 60 build/signoff_eco1.log
-	-( $(MAKE) --no-print-directory -j 1 views VIEWS_ODB=$(ECO1_ODB) VIEWS_OUT=build/views_eco1 \
-	    SIGNOFF_OUT=build/signoff/suining_tpi_eco1 > build/views_eco1.log 2>&1; echo $$? > build/views_eco1.status ) & \
-	  $(MAKE) --no-print-directory -j 1 own-checks $(ECO1_CHECKS) OWN_OUT=build/own_checks_eco1 \
-	    OWN_XSIM_OVERRIDE=$(ECO1_SRC)/rtl OWN_XSIM_ID=54504912 OWN_SYNTH_NETLIST=$(ECO1_SYNTH); echo $$? > build/own_checks_eco1.status; \
-	  $(MAKE) --no-print-directory -j 1 own-checks-bad $(ECO1_CHECKS) OWN_BAD=build/own_bad_eco1; \
-	    echo $$? > build/own_checks_bad_eco1.status; \
-	  wait; echo "VIEWS OF REVISION 1 (build/views_eco1.log)"; tail -n 14 build/views_eco1.log
-	@failed=0; for part in signoff own_checks own_checks_bad views signoff_eco1 own_checks_eco1 own_checks_bad_eco1 views_eco1 layer_xor; do \
+	  wait; echo "VIEWS (build/views.log)"; tail -n 14 build/views.log
+	@failed=0; for part in signoff own_checks own_checks_bad views; do \
 	  status=$$(cat build/$$part.status 2>/dev/null || echo none); \
 	  test "$$status" = 0 || { echo "signoff: $$part exited $$status"; failed=1; }; \
 	done; test $$failed = 0
@@ -125,7 +101,7 @@ own_floorplan = $(FLOORCHECK) $(FINAL_ODB)
 own_scan_sim = $(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB)
 own_scan_sim_bad = $(MAKE) --no-print-directory scan-sim-bad SCAN_ODB=$(FINAL_ODB)
 OWN_XSIM_OVERRIDE ?=
-OWN_XSIM_ID ?= 54504902
+OWN_XSIM_ID ?= 54504922
 OWN_SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 own_xsim = XSIM_OVERRIDE=$(OWN_XSIM_OVERRIDE) XSIM_ID=$(OWN_XSIM_ID) $(MAKE) --no-print-directory xsim
 own_xsim_gates = XSIM_ID=$(OWN_XSIM_ID) $(MAKE) --no-print-directory xsim-gates XSIM_SYNTH_NETLIST=$(OWN_SYNTH_NETLIST)

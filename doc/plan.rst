@@ -163,7 +163,7 @@ The outline is a 3:2 rectangle with the long west edge facing the deserializer a
      - 784.48 x 118.78
      - 0.093
 
-With a first estimate of 0.60 mm2 of standard cells the core is (0.60 + 1.13) / 0.52 = 3.33 mm2, or 1,490 um wide and 2,235 um tall. The first synthesis replaces the estimate, and the outline is fixed at RTL freeze.
+With a first estimate of 0.60 mm2 of standard cells the core is (0.60 + 1.13) / 0.52 = 3.33 mm2, or 1,490 um wide and 2,235 um tall. The first synthesis replaces the estimate, and the outline is fixed at RTL freeze as a die of 1660.32 x 2491.02 um with the core 10.08 um in from the east and west edges and 15.12 um from the north and south. flow/config.mk holds both as DIE_AREA and CORE_AREA, so every later netlist keeps the outline and the pins on it whatever its cell area, and sign-off bounds the die area from both sides.
 
 All ten macros stand in one column flush with the east core edge, so the whole west half is free for logic and nothing bound for the west pins crosses a macro. Every macro pin lies on the macro's bottom edge, so macros are paired with their pin edges facing across a shared channel of 80 um, the upper macro in R0 and the lower in MX. Pairs stand back to back 10 um apart. North to south:
 
@@ -361,7 +361,7 @@ A group holds 16 cells and 249 um2 in two rows of 33 um. The make-up is set once
 Metal revision 1
 ----------------
 
-Revision 1 changes the counters' clear and the ID (doc/interface.rst, section Metal revision 1) in metal alone, on the released layout of release 1.3 (run r21). The RTL, bench and constraints of the base stay as they are. The change is a set of patches in eco/ that flow/eco1.mk applies to a copy of the sources (build/eco1/src). The copy's bench, its synthesis and the equivalence checks read the copy, and the layout is a script on the base's final database, signed off as level ``suining_tpi_eco1`` (signoff/suining_tpi_eco1.toml).
+Revision 1 is the metal-only fix of the counters' clear and of the ID on the layouts of releases 1.3 to 2.0, whose RTL had a clearing write win over an increment. The current RTL holds revision 1's function (doc/interface.rst, section Registers), so its layout needs no such fix. The fix's patches (eco/), scripts (flow/eco1*) and sign-off configuration (signoff/suining_tpi_eco1.toml) are kept as the worked method for a later metal fix on the same spare grid. They are not part of the build or of CI, and they run at commit 0b3a47b, where flow/eco1.mk applied the patches to a copy of the sources (build/eco1/src) and the layout was a script on the base's final database, signed off as level ``suining_tpi_eco1``. The figures below are those of that fix.
 
 *Logic.* Four registers change their next state, each in one bit, and nothing else changes. Equivalence compares every register from matching states, reachable or not, so the fix must give exactly these functions.
 
