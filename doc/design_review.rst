@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, and again later by reading the plan and the requirements alone. Each row is a fault that the reviewers showed with a concrete case, the fix now in the plan or the specification, and the test or run that covers it. Rows M1 to M9 come from the review of metal revision 1 (doc/plan.rst, section Metal revision 1), and M10 and M11 from runs of it. Rows C1 to C4 come from the review of the low-power clock trees of release 2.0 (doc/plan.rst, section Clock trees), C5 and C6 from trial t13, and C7 from the release run r23. Bench runs are named by their plusargs (tb/suining_tpi_tb.sv).
+The plan was reviewed against the requirements before design work started, and again later by reading the plan and the requirements alone. Each row is a fault that the reviewers showed with a concrete case, the fix now in the plan or the specification, and the test or run that covers it. Rows M1 to M9 come from the review of metal revision 1 (doc/plan.rst, section Metal revision 1), and M10 and M11 from runs of it. Rows C1 to C4 come from the review of the low-power clock trees of release 2.0 (doc/plan.rst, section Clock trees), C5 and C6 from trial t13, and C7 from the release run r23. Rows B1 to B4 are faults of release 2.0 shown with directed inputs at its resets and by reading its flow. Bench runs are named by their plusargs (tb/suining_tpi_tb.sv).
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
    * - M1
      - Metal revision 1: QDROP_FULL holds 5 and is read at edge E0; a queue-full drop at E0 + 3 takes it to 6, and the driver's clearing write reaches the counter about 20 edges later, on an edge without an increment, so it leaves 0 and the driver has lost one count. The specification promised that a read and then a clear never lose a count.
      - serious
-     - The interface specification (section Metal revision 1) now says that only the increment on the write's own edge is kept, and that a driver that needs every count reads without clearing and takes differences. A read that loses nothing needs clear-on-read or a subtracting write, a new function outside this revision.
+     - The interface specification (section Registers) now says that only the increment on the write's own edge is kept, and that a driver that needs every count reads without clearing and takes differences. A read that loses nothing needs clear-on-read or a subtracting write, a new function outside this revision.
      - test=collide (a clear on an increment's edge reads 1, without one 0)
    * - M2
      - The table of requests that meet still gave 0 for a counter write on an increment's edge, against 1 in revision 1.
@@ -322,3 +322,23 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
      - major
      - The views' SDC keeps sign-off's driving cell on the clock pins and its arrivals are measured with it, while the timing models are still written without it (flow/views/session.tcl, model.tcl, sdc.py).
      - views comparison of r23 (failed), trial t15 on r23's database (runs/views_t15.rst: 0.00 ps in both judged figures), and the next release run
+   * - B1
+     - An ID read in revision 1: rst_smp_n falls 48.6 ns after the setup edge, after the clk_smp half has executed the read and raised its acknowledge. The clk_smp reset clears answer_rdata and answer_error, the acknowledge reaches pclk one edge ahead of the reset flag, and the transfer ends OKAY with prdata 0. A write to ID cut 50.2 ns after its setup edge ends without PSLVERR.
+     - major
+     - The answer fields take no reset. They are written before the acknowledge rises and no access starts again before the request falls, so they hold while pclk can take them. The sign-off crossing reason says so, and the interface specification (section Resets) says what a transfer caught by rst_smp_n ends with.
+     - test=reset_apb, rst_smp_n falling at 69 points 2.5 ns apart across ID reads and across ID writes: on the earlier bridge 32 points failed (falls at 50.0 to 87.5 ns), with the fix all pass; the release run r24
+   * - B2
+     - The same cause in the record FIFO: rst_sys_n clears the Gray-coded discard count on one clk_sys edge, several bits at once, while clk_smp samples it, so REC_DISCARDS can read for one cycle a value that is neither the old count nor 0.
+     - minor
+     - clk_smp passes the synchronized count on only when two successive samples agree.
+     - no simulation: a zero-delay bench samples every bit of the clear on the same edge and never shows the mixed value. The fix rests on its structure and on sign-off's crossing check of r24.
+   * - B3
+     - flow/config.mk set neither DIE_AREA nor CORE_AREA, so every build sized the die again from its cell area at 52%, and the only check, die_area_um2 at most 4,136,000 um2, let the die shrink. A new netlist would have moved every edge and pin with nothing failing.
+     - major
+     - flow/config.mk gives the released die and core, which the floorplan keeps, and the limits bound die_area_um2 from 4,135,800 to 4,136,000 um2.
+     - floorplan log and sign-off size check of the release run r24 (runs/release_r24.rst)
+   * - B4
+     - Two single resets close together: rst_sys_n low for 10 clk_sys cycles, then rst_smp_n falling 10 to 20 ns after its release. The write side still reads clk_sys as in reset and clears the write pointer, and the read side offers 10 to 20 records again that had already passed. With rst_smp_n first and rst_sys_n 0 to 3 clk_sys cycles after its release, the read pointer alone clears and REC_DISCARDS counts records that had passed.
+     - minor
+     - A rule of use: single resets of clk_smp and clk_sys at least 8 clk_sys cycles apart, from the release of one to the assertion of the other. Each side reads the other's reset through a four-stage chain and a two-stage synchronizer, so it can still see the other domain in reset for up to 57 ns after its release (interface specification and integration notes, section Resets).
+     - no test: a stated rule of use

@@ -258,6 +258,7 @@ Each domain has its own active-low reset, and each is synchronized inside on ass
 - The trigger sequencer shares rst_smp_n and must discard its outstanding candidates with it. A qualify for a candidate from before the reset is dropped and counted in QDROP_STALE, but the block cannot tell every such qualify from a new one.
 - At power-up rst_smp_n and rst_sys_n must be asserted together and overlap for at least 16 clk_sys cycles, so that both record FIFO pointers clear. The same holds whenever both are asserted together later.
 - rst_smp_n or rst_sys_n alone keeps the FIFO pointers, as the interface specification describes in its section Resets.
+- Single resets of clk_smp and clk_sys must be at least 8 clk_sys cycles apart, from the release of one to the assertion of the other. Closer together, the side that is not released can still read the other domain as in reset and clear its pointer alone, so that records which had already passed are offered again or counted as discarded.
 - presetn resets only the APB half of the register bridge.
 - The SRAMs are never reset, so calibration settings and phase tables survive every reset.
 

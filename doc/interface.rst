@@ -173,7 +173,7 @@ A crossing's window is the eight samples from lane *k* - 4 to lane *k* + 3, whic
 Level and hysteresis
 --------------------
 
-A LEVEL write takes effect at a slot boundary. LEVEL_SLOT is the slot captured on the clk_smp edge after the one that writes the register. Every word of slot LEVEL_SLOT and later is compared with the new level, and so is every crossing detected in those words when it is timed. Earlier words keep the previous level, for detection and for timing. The block keeps one previous level for 512 clk_smp cycles after each change. A further LEVEL write within those 512 cycles waits with PREADY low until they have passed and then takes effect, so a LEVEL write never waits longer than 512 clk_smp cycles plus the bridge latency. A LEVEL write of the value already in force is a change like any other.
+A LEVEL write takes effect at a slot boundary. LEVEL_SLOT is the slot captured on the clk_smp edge after the one that writes the register. Every word of slot LEVEL_SLOT and later is compared with the new level, and so is every crossing detected in those words when it is timed. Earlier words keep the previous level, for detection and for timing. The block keeps one previous level for 512 clk_smp cycles after each change. A further LEVEL write within those 512 cycles waits with PREADY low until they have passed and then takes effect, so a LEVEL write never waits longer than 512 clk_smp cycles plus the bridge latency. A reset is no change, so the first LEVEL write after a reset does not wait. A LEVEL write of the value already in force is a change like any other.
 
 A HYST write takes effect from the same slot as a LEVEL write on that edge would, and does not change the arming flags.
 
@@ -218,8 +218,8 @@ The calibration memory holds 64 settings of four 64-bit words, one per sub-conve
 
 A CAL_SEL write of setting *s* loads the four words into a shadow bank and then makes them active in one clock (a *commit*). CAL_SLOT is the slot captured on the commit edge. Every word of slot CAL_SLOT and later is corrected with the new setting, and earlier words with the previous one. CAL_SEL reads back the active setting, so a new value shows only after its commit. After reset both the active and the previous setting are number 0 with gain 0x4000, offset 0 and skew 0 (not read from memory).
 
-- A CAL_SEL write within 512 clk_smp cycles of the last commit waits with PREADY low until those cycles have passed.
-- If the previous load has not committed yet, the write ends with PSLVERR and changes nothing. A load commits when no queued crossing still needs the setting that it replaces, which delays it only while the record port is stalled with such a crossing queued.
+- A CAL_SEL write within 512 clk_smp cycles of the last commit waits with PREADY low until those cycles have passed. A reset is no commit, so the first CAL_SEL write after a reset does not wait.
+- If the previous load has not committed yet, the write ends with PSLVERR and changes nothing. A load commits when no queued crossing still needs the setting that it replaces, which delays it while such a crossing is queued, because the record port is stalled or no pipe is enabled.
 - The loader reads the memory one word a clock and has priority over register access to it.
 
 Time records
@@ -282,7 +282,7 @@ Throughput is one record every 4 clk_smp cycles with two pipes enabled and one e
 Registers
 ---------
 
-The registers are in the clk_smp domain behind the register bridge. paddr[1:0] is ignored. An access to an address not in the table, and a write to a read-only register, ends with PSLVERR and changes nothing. Reads of those addresses return 0.
+The registers are in the clk_smp domain behind the register bridge. paddr[1:0] is ignored. An access to an address not in the table, and a write to a read-only register, ends with PSLVERR and changes nothing. Reads of those addresses return 0. Bits not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ The registers are in the clk_smp domain behind the register bridge. paddr[1:0] i
    * - 0x014
      - STATUS
      - RO
-     - [0] cal_pending, [1] level_recent, [2] cal_recent, [5:4] pipe_busy, [8] queue_empty (the queue and the qualify stages in front of it)
+     - [0] cal_pending, [1] level_recent (the previous level is kept, for 512 clk_smp cycles after a LEVEL change, so a LEVEL write would wait), [2] cal_recent (the same for 512 cycles after a commit), [5:4] pipe_busy, [8] queue_empty (the queue and the qualify stages in front of it)
    * - 0x018
      - LEVEL_SLOT
      - RO
@@ -342,15 +342,15 @@ The registers are in the clk_smp domain behind the register bridge. paddr[1:0] i
    * - 0x030
      - MEM_ADDR
      - RW
-     - [7:0] word address, [10:8] target: 0 calibration, 1 pipe 0 table 0, 2 pipe 0 table 1, 3 pipe 1 table 0, 4 pipe 1 table 1
+     - [7:0] word address, [10:8] target: 0 calibration, 1 pipe 0 table 0, 2 pipe 0 table 1, 3 pipe 1 table 0, 4 pipe 1 table 1. Reset 0.
    * - 0x034
      - MEM_WDATA_LO
      - RW
-     - [31:0] bits 31:0 of the word to write
+     - [31:0] bits 31:0 of the word to write. Reset 0.
    * - 0x038
      - MEM_WDATA_HI
      - RW
-     - [31:0] bits 63:32 of the word to write (phase tables use [15:0])
+     - [31:0] bits 63:32 of the word to write (phase tables use [15:0]). Reset 0.
    * - 0x03C
      - MEM_CMD
      - WO
@@ -358,13 +358,13 @@ The registers are in the clk_smp domain behind the register bridge. paddr[1:0] i
    * - 0x040
      - MEM_RDATA_LO
      - RO
-     - [31:0] bits 31:0 of the last word read
+     - [31:0] bits 31:0 of the last word read. Reset 0.
    * - 0x044
      - MEM_RDATA_HI
      - RO
-     - [31:0] bits 63:32 of the last word read (phase tables give [15:0], upper bits 0)
+     - [31:0] bits 63:32 of the last word read (phase tables give [15:0], upper bits 0). Reset 0.
 
-After each MEM_CMD access the word address advances by one (modulo 256, the target unchanged), so a table loads with one MEM_ADDR write and then pairs of data writes and a command. A MEM_CMD with target 5 to 7, with a table of an absent pipe, or with a table of a running pipe ends with PSLVERR, accesses nothing and leaves the address unchanged. A pipe is running while its pipe_en bit is 1 or it still holds a crossing (STATUS.pipe_busy). A calibration access waits with PREADY low while the loader reads the memory.
+After each MEM_CMD write the word address advances by one (modulo 256, the target unchanged), so a table loads with one MEM_ADDR write and then pairs of data writes and a command. A MEM_CMD with target 5 to 7, with a table of an absent pipe, or with a table of a running pipe ends with PSLVERR, accesses nothing and leaves the address unchanged. A pipe is running while its pipe_en bit is 1 or it still holds a crossing (STATUS.pipe_busy). A calibration access waits with PREADY low while the loader reads the memory.
 
 A write to QDROP_FULL, QDROP_STALE or REC_COUNT on the same clk_smp edge as an increment of that counter leaves the counter at 1, so that the increment on the clearing write's own edge is kept. A write on an edge without an increment leaves 0. The increment that counts here is the event itself (a qualify dropped for that reason, or a record written into the FIFO), also when QDROP_FULL or QDROP_STALE stands at 0xFFFF. Without a write the QDROP counters stop at 0xFFFF and REC_COUNT wraps. A write clears only the counter that it addresses, so an increment of another counter on the same edge counts as usual.
 
@@ -397,19 +397,19 @@ Note that a read followed by a clearing write still loses the increments that la
 Register bridge
 ---------------
 
-APB3 transfers follow the protocol: a setup cycle with psel high and penable low, then access cycles with penable high until pready is high. Every transfer waits at least two pclk cycles in the access phase while the request crosses to clk_smp and the acknowledge comes back, and longer when the register makes it wait. pslverr is valid only in the cycle in which pready is high, and prdata only in that cycle of a read.
+APB3 transfers follow the protocol: a setup cycle with psel high and penable low, then access cycles with penable high until pready is high. Every transfer takes at least two access cycles while the request crosses to clk_smp and the acknowledge comes back, and longer when the register makes it wait. pslverr is valid only in the cycle in which pready is high, and prdata only in that cycle of a read.
 
 Resets
 ------
 
 Each domain has its own active-low reset, and each is synchronized inside in both directions. Assertion and release both take effect on clk edges, so every clock must run while its reset is asserted, for at least 8 cycles.
 
-- rst_smp_n low stops sample capture, candidates, qualify acceptance, history writes and FIFO writes within 2 clk_smp edges, and clears the domain's logic 2 edges later. Memory enables and the FIFO write pointer are frozen first, so the memories and the pointer keep their contents. After rst_smp_n is sampled high on edge 1, the logic leaves reset after edge 4 and slot 0 is captured on edge 5. A qualify captured in the first slots after a reset finds no written entry and is dropped as stale.
-- rst_smp_n alone keeps the FIFO write pointer. The crossings in flight are lost, records already in the FIFO are still delivered, and the register counters, CTRL, LEVEL, HYST and the calibration banks return to their reset values. The trigger sequencer shares rst_smp_n and must discard its outstanding candidates with it.
+- rst_smp_n low stops sample capture, candidates, qualify acceptance, history writes and FIFO writes within 2 clk_smp edges, and clears the domain's logic 2 edges later. The last candidate can be registered on the second edge that samples rst_smp_n low. Memory enables and the FIFO write pointer are frozen first, so the memories and the pointer keep their contents. After rst_smp_n is sampled high on edge 1, the logic leaves reset after edge 4 and slot 0 is captured on edge 5. A qualify captured in the first slots after a reset finds no written entry and is dropped as stale.
+- rst_smp_n alone keeps the FIFO write pointer. The crossings in flight are lost, records already in the FIFO are still delivered, and the register counters other than REC_DISCARDS, CTRL, LEVEL, HYST, the memory window registers (MEM_ADDR, MEM_WDATA, MEM_RDATA) and the calibration banks return to their reset values. The trigger sequencer shares rst_smp_n and must discard its outstanding candidates with it.
 - rst_sys_n low drops rec_valid right after the second clk_sys edge, and no record passes until it is released. The record in the output register is one of the 16 places and counts as discarded if it did not pass. The FIFO read pointer is not moved by the reset itself. After release the read side steps its pointer up to the write pointer that it sees on release, one record per clk_sys cycle with rec_valid low, discards those records and counts them in REC_DISCARDS. rec_valid can be high from the cycle after the last step.
-- Both pointers clear only while both resets are asserted together. The two must then overlap for at least 16 clk_sys cycles so that each side sees the other in reset. The pointers and their synchronizers have no reset of their own, so at power-up both resets must be asserted together in this way.
+- Both pointers clear only while both resets are asserted together. The two must then overlap for at least 16 clk_sys cycles so that each side sees the other in reset. Single resets of clk_smp and clk_sys must be at least 8 clk_sys cycles apart, from the release of one to the assertion of the other, or one pointer can clear alone. Each side reads the other domain's reset through that domain's four-stage chain and its own two-stage synchronizer, so for up to four cycles of the released domain's clock and two of its own, 57 ns with clk_sys released first, it still takes the other domain to be in reset. The pointers and their synchronizers have no reset of their own, so at power-up both resets must be asserted together in this way.
 - presetn resets the APB half of the register bridge alone. A transfer on the bus is abandoned with the master. The held address, direction and write data are not reset, so a request that the clk_smp half is already executing completes with the values that software wrote, and a request that is still waiting (a LEVEL or CAL_SEL write, or a calibration MEM_CMD behind the loader) is cancelled when its request falls. A MEM_CMD whose memory access has started completes, and its address still advances. After presetn the bridge starts no request until the clk_smp half reports that it is idle.
-- While the clk_smp half is in reset, every APB transfer, including one already waiting, ends at once with pready and pslverr high. A transfer that rst_smp_n catches ends either with PSLVERR, which does not tell whether its access took place, or as executed, a read with the register's value and a write to a read-only register with PSLVERR. The flag that says so clears about four clk_smp edges and two pclk edges after rst_smp_n rises, so a transfer in the first pclk cycles after the release still ends with PSLVERR and changes nothing. After that reset a new request starts only when the clk_smp half is idle.
+- While the clk_smp half is in reset, every APB transfer ends with pready and pslverr high without waiting for the clk_smp half. One that starts in reset takes two access cycles, and one already waiting ends in the access cycle after pclk sees the reset, which is three pclk edges after the clk_smp half enters reset. A transfer that rst_smp_n catches ends either with PSLVERR, which does not tell whether its access took place, or as executed, so a read without PSLVERR returns the register's value and a write to a read-only register still ends with PSLVERR. The flag that says so clears about four clk_smp edges and two pclk edges after rst_smp_n rises, so a transfer in the first pclk cycles after the release still ends with PSLVERR and changes nothing. After that reset a new request starts only when the clk_smp half is idle.
 - The SRAMs are never reset. Calibration settings and phase tables survive every reset.
 
 Where requests meet

@@ -125,7 +125,7 @@ A slot's step therefore takes exactly four clocks and a crossing 32. A slot that
 Arithmetic
 ----------
 
-The widths follow from the ranges of the inputs, worked through once here. A raw sample is 0 to 1023 and is taken in quarter LSB (0 to 4092). The offset is 12-bit signed in quarter LSB, so the offset-free sample lies in -2047 to 6140 and needs 14 bits. The gain is 16-bit unsigned with 0x4000 as 1.0 (0 to 4.0), and after the shift by 14 the product lies in -8188 to 24558. The skew term is a 12-bit skew in 1/1024 sample times an 11-bit raw slope, shifted by 8 into quarter LSB, and lies in -8185 to 8184. The corrected sample therefore fits 16-bit signed with no saturation. A tap is 12-bit signed with 1024 as 1.0, each product fits 28 bits and the sum of eight fits 31 bits. The level is compared in the same scale (level times 4096).
+The widths follow from the ranges of the inputs, worked through once here. A raw sample is 0 to 1023 and is taken in quarter LSB (0 to 4092). The offset is 12-bit signed in quarter LSB, so the offset-free sample lies in -2047 to 6140 and needs 14 bits. The gain is 16-bit unsigned with 0x4000 as 1.0 (0 to 4.0), and after the shift by 14 the product lies in -8188 to 24559. The skew term is a 12-bit skew in 1/1024 sample times an 11-bit raw slope, shifted by 8 into quarter LSB, and lies in -8184 to 8184. The corrected sample therefore fits 16-bit signed with no saturation. A tap is 12-bit signed with 1024 as 1.0, each product fits 28 bits and the sum of eight fits 31 bits. The level is compared in the same scale (level times 4096).
 
 The reference model (model/tpi_model.py) computes the same values with Python integers and checks these ranges.
 

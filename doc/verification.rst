@@ -24,7 +24,7 @@ Runs
      - rst_sys_n alone in traffic with the FIFO empty and full, discards counted, no record repeated or invented
      - R6, S3
    * - test=reset_apb
-     - presetn during an executing access, a waiting LEVEL write and a MEM_CMD at several points of its table access (in functional and test mode), APB during rst_smp_n, register accesses on scan_clk in test mode
+     - presetn during an executing access, a waiting LEVEL write and a MEM_CMD at several points of its table access (in functional and test mode), APB during rst_smp_n, rst_smp_n falling at 69 points 2.5 ns apart across ID reads and across ID writes (a read without PSLVERR must return ID, a write must end with PSLVERR), register accesses on scan_clk in test mode
      - R7, S2
    * - test=level
      - LEVEL changes under traffic, every record against the level of its word's slot, a second write that waits, also with smp_valid held low
@@ -190,7 +190,7 @@ Four-state reset simulation
 
 ``make xsim`` runs the RTL in Icarus Verilog with every input known and test_mode at 0. Icarus does not take the RTL as written, since it has no named assignment patterns for packed structs (tpi_correct) and no indexing of multidimensional packed arrays by a loop variable (tpi_bisect). Yosys therefore elaborates the files of design.json with its slang front end and runs only ``proc``, with no optimization, before Icarus reads the result. A condition that is unknown then selects between both values as a multiplexer does, which is more pessimistic than an ``if`` in the RTL. The check may therefore report an unknown that the RTL would not hold, but it cannot hide one. The kit's behavioural SRAM models compile in Icarus when FUNCTIONAL is defined and are used as they are, so no stand-ins are needed. Their outputs are unknown until the first read. sg13g2_mux2_2 comes from the Liberty generator and the clock gate from verify/clock_gates.v, because the kit's cell models clock through timing checks whose delayed signals Icarus 12 leaves undriven.
 
-All three resets are low from time 0 for 24 rising edges of pclk, which are 47 of clk_sys and 57 of clk_smp, and are released together. The bench then idles for 600 clk_smp cycles and reads ID, LEVEL, HYST, STATUS and the unmapped address 0x0FC. ID, LEVEL and HYST must read the level's ID, 512 and 8, and the read of 0x0FC must end with PSLVERR. The expected ID comes from verify/xsim.sh (XSIM_ID, passed as +id): 0x5450_4902 for suining_tpi and 0x5450_4912 for revision 1, whose own checks in ``make signoff`` set it; a run without +id fails. Each level's RTL and netlist pass 12 of 12 items on its own ID and fail 1 of 12 (the ID read) on the other level's, run once each on commit 5b47b06. Each output is sampled on the falling edge of its clock from the release on. It fails on any unknown or high-impedance bit. ``make xsim-bad`` runs the same bench with a copy of tpi_record_fifo.sv from which a script removes the reset of the output register's offered flag, and expects rec_valid to fail.
+All three resets are low from time 0 for 24 rising edges of pclk, which are 47 of clk_sys and 57 of clk_smp, and are released together. The bench then idles for 600 clk_smp cycles and reads ID, LEVEL, HYST, STATUS and the unmapped address 0x0FC. ID, LEVEL and HYST must read the design's ID, 512 and 8, and the read of 0x0FC must end with PSLVERR. The expected ID comes from verify/xsim.sh (XSIM_ID, passed as +id, 0x5450_4922), and a run without +id fails. Each output is sampled on the falling edge of its clock from the release on. It fails on any unknown or high-impedance bit. ``make xsim-bad`` runs the same bench with a copy of tpi_record_fifo.sv from which a script removes the reset of the output register's offered flag, and expects rec_valid to fail.
 
 .. list-table::
    :header-rows: 1
