@@ -166,6 +166,19 @@ ECO_CLOCK_ROUND = rm -f $(ECO_RESULTS)/eco_repaired.odb; \
 	  FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_report.tcl; \
 	  fi
 
+# Skew round (flow/eco_clock_skew.tcl): clk_smp registers later than
+# ECO_SKEW_WINDOW after the earliest sink at slow lose the window delay ahead
+# of them, and the layout is routed and reported again only when a pin moved
+ECO_SKEW_ROUND = rm -f $(ECO_RESULTS)/eco_repaired.odb; \
+	  FLOW_WORK=$(FLOW_WORK) ECO_SKEW_STEP=find openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_clock_skew.tcl; \
+	  FLOW_WORK=$(FLOW_WORK) ECO_SKEW_STEP=apply openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_clock_skew.tcl; \
+	  if test -e $(ECO_RESULTS)/eco_repaired.odb; then \
+	  FLOW_WORK=$(FLOW_WORK) FILL_CELLS="$(ECO_FILL_CELLS)" openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_route.tcl; \
+	  $(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds; \
+	  FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash flow/rename_nets.tcl; \
+	  FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_report.tcl; \
+	  fi
+
 .PHONY: eco
 eco: $(ECO_LOG)
 
@@ -194,12 +207,18 @@ $(ECO_LOG): $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.hash
 	  FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_report.tcl; \
 	done) 2>&1 | tee -a $@.part'
 	$(ECO_RUN) 'time (set -e; $(ECO_CLOCK_ROUND)) 2>&1 | tee -a $@.part'
+	$(ECO_RUN) 'time (set -e; $(ECO_SKEW_ROUND)) 2>&1 | tee -a $@.part'
 	mv $@.part $@
 
 # The last round alone, on a build whose ECO stage has run
 .PHONY: eco-clock-round
 eco-clock-round:
 	$(ECO_RUN) 'set -e; $(ECO_CLOCK_ROUND)'
+
+# The skew round alone, on a build whose ECO stage has run
+.PHONY: eco-skew-round
+eco-skew-round:
+	$(ECO_RUN) 'set -e; $(ECO_SKEW_ROUND)'
 
 # METAL-ONLY FIX TRIAL (flow/spare_fix.tcl)
 # On a copy of a build whose ECO stage has run, since it rewrites the eco

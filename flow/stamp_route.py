@@ -29,7 +29,7 @@ stamp.STAGES.update({
     "eco": {
         "after": "final",
         "files": ["flow/eco_load.tcl", "flow/eco_report.tcl", "flow/eco.tcl", "flow/eco_hold.tcl", "flow/eco_route.tcl",
-                  "flow/eco_buffers.tcl", "flow/eco_margin.tcl", "flow/eco_clock_sinks.tcl",
+                  "flow/eco_buffers.tcl", "flow/eco_margin.tcl", "flow/eco_clock_sinks.tcl", "flow/eco_clock_skew.tcl",
                   "constraints/flow.sdc", "constraints/func.sdc"],
         "sections": [],
     },
