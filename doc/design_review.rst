@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, and again later by reading the plan and the requirements alone. Each row is a fault that the reviewers showed with a concrete case, the fix now in the plan or the specification, and the test or run that covers it. Rows M1 to M9 come from the review of metal revision 1 (doc/plan.rst, section Metal revision 1), and M10 and M11 from runs of it. Rows C1 to C4 come from the review of the low-power clock trees of release 2.0 (doc/plan.rst, section Clock trees), C5 and C6 from trial t13, and C7 from the release run r23. Rows B1 to B4 are faults of release 2.0 shown with directed inputs at its resets and by reading its flow. Bench runs are named by their plusargs (tb/suining_tpi_tb.sv).
+The plan was reviewed against the requirements before design work started, and again later by reading the plan and the requirements alone. Each row is a fault that the reviewers showed with a concrete case, the fix now in the plan or the specification, and the test or run that covers it. Rows M1 to M9 come from the review of metal revision 1 (doc/plan.rst, section Metal revision 1), and M10 and M11 from runs of it. Rows C1 to C4 come from the review of the low-power clock trees of release 2.0 (doc/plan.rst, section Clock trees), C5 and C6 from trial t13, and C7 from the release run r23. Rows B1 to B4 are faults of release 2.0 shown with directed inputs at its resets and by reading its flow, and B5 comes from the release run r24. Bench runs are named by their plusargs (tb/suining_tpi_tb.sv).
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +342,8 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
      - minor
      - A rule of use: single resets of clk_smp and clk_sys at least 8 clk_sys cycles apart, from the release of one to the assertion of the other. Each side reads the other's reset through a four-stage chain and a two-stage synchronizer, so it can still see the other domain in reset for up to 57 ns after its release (interface specification and integration notes, section Resets).
      - no test: a stated rule of use
+   * - B5
+     - Found by a run, not by the review: in r24 the new netlist moved the placement, and the same tree scripts left one last-level trunk net at 0.381 pF with a window delay and leaf buffers behind it. Thirteen registers of seven gate clones arrived up to 3.031 ns at func slow, so the clk_smp skew read 0.630 ns by sign-off against 0.55 ns and the insertion 3.051 ns against 3.0 ns.
+     - major
+     - The ECO stage ends with a skew round (flow/eco_clock_skew.tcl): a register later than 0.50 ns after the earliest sink has its clock pin, or its gate's, moved past the leaf buffer or window delay ahead of it, an emptied buffer is removed, and no net goes past a fanout of 8 (doc/plan.rst, section Clock trees).
+     - trials t16, t17 and t18 on r24's database (runs/eco_skew_t18.rst: 0.461 ns by sign-off, insertion 2.874 ns, every goal met); the next release run

@@ -3,7 +3,7 @@ Suining-TPI integration notes
 
 Suining-TPI is placed four times on the acquisition ASIC, once for each channel. Every copy is the same hard block, one flat layout in IHP SG13G2 with ten SRAM macros, its signals on Metal1 to Metal5 and its supply pins on TopMetal1. These notes give what the chip must provide around each copy and what the block's views assume of it. The ports and registers are specified in the interface specification and the structure in the plan.
 
-The figures here come from run r17, the release run of release 1.1 (runs/release_r17.rst), whose views passed their own check, unless a table or line names another run. The block is signed off in release 1.3: its release run r21 (commit 550d940, runs/release_r21.rst) ended SIGNOFF PASS, wrote the views and passed their check, with the outline, pins and macro placement of releases 1.1 and 1.2 and 144 spare-cell groups added (section Spare cells below, from r21). r21's layout differs from r17's in its cells and wires, so its timing, clock and power figures differ from r17's in this note: the release's own are in the README's table and in runs/release_r21.rst (for example clk_smp's mean arrival 2.455 ns at func slow in r21's sign-off, power 86.6 mW, IR drop 0.43%), and the views that r21 wrote are the ones to hand over. The SRAM clock lead of four macros is missed and stays open (see the README).
+The figures here come from run r17, the release run of release 1.1 (runs/release_r17.rst), whose views passed their own check, unless a table or line names another run. The last release is 2.0, signed off in its release run r23 (commit 5ccf821, runs/release_r23.rst), with the outline, pins and macro placement of release 1.1 and the spare-cell groups of release 1.3, and its views are the ones to hand over. Later layouts differ from r17's in their cells and wires, so their timing, clock and power figures differ from r17's in this note; the README's table gives each release's own. The main line's new layout is not released (section New layout after release 2.0).
 
 Outline and placement
 ---------------------
@@ -372,19 +372,22 @@ From release 1.3 each copy carries 144 groups of spare cells for metal-only fixe
 
 The figures are the spare report's (flow/spare_report.py, `make spare-report`, one of the own checks) on the final database of the release run r21 (runs/release_r21.rst), after the ECO stage: 144 groups (20 in the channels, 117 from the lattice, 7 added for reach), and 2.83% of that database's 1,262,623 um2 of other standard cells. The groups' places come from flow/spares.tcl on the floorplan, before placement, where r20 had the same 144 groups. A fix that uses them follows doc/plan.rst (section Spare cells); trial t2 (runs/spare_trials.rst) carried one out on a copy of this layout.
 
-Metal revision 1
-----------------
+New layout after release 2.0
+----------------------------
 
-Revision 1 changes two things that software sees, in the metal layers alone (doc/interface.rst, section Metal revision 1). ID reads 0x5450_4912 with two pipes (0x5450_4902 in the base), so ID[7:4] tells a driver which revision it runs on. A write to QDROP_FULL, QDROP_STALE or REC_COUNT on the edge of an increment leaves 1 instead of 0. A driver that reads and then clears a counter still loses the increments between the read and the write, so a driver that needs every count reads REC_COUNT without clearing it and takes differences modulo 2^16.
+The main line's RTL is laid out anew on release 2.0's floorplan: the outline and core that flow/config.mk now holds, the pins that flow/pins.tcl places from the die alone, so every pin keeps its place, the macro placement, the spare lattice and the tree scripts. What software sees changes in four ways:
 
-For integration nothing else changes. The pins, the outline, the abstract, the supply straps, every base layer and every placed cell are those of release 1.3, and the clock trees are untouched. The timing views of the revision are written and checked as the base's are, into build/views_eco1 (section Views). Its masks differ from the base's in Metal1 to Metal4 and Via1 to Via3, and Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are the base's, as are all base layers. Nine spares of groups c04r08 and c03r09 are in use (eco/rev1_spares.txt), so the spare report counts them apart and a later fix takes other spares of those groups or another group.
+- ID reads 0x5450_4922 with two pipes. ID[7:4] gives the design revision: 0 in the layouts up to release 2.0, 1 in their metal revision 1, and 2 in this layout.
+- A write to QDROP_FULL, QDROP_STALE or REC_COUNT on the edge of an increment leaves 1, as in revision 1 (interface specification, section Registers). A driver that needs every count reads REC_COUNT without clearing it and takes differences modulo 2^16.
+- A transfer that rst_smp_n catches ends either with PSLVERR or as executed, with the register's value (interface specification, section Resets). In revisions 0 and 1 such a read could end without PSLVERR and return 0, so a driver for them retries a read that returns 0 during a sample-port reset.
+- REC_DISCARDS follows the clk_sys count two clk_smp cycles later than before, since clk_smp now takes the count only when two successive samples agree.
 
-The clk_smp tree has no skew margin left: in r21 its sinks spread over 0.5996 ns at func slow against 0.6 ns, from u_hist_4's clock pins at 2.171 ns (a lead of 0.408 ns, just over the 0.4 ns window) to a gated flop of pipe 1 at 2.770 ns. The flops alone spread over 0.553 ns. A fix that adds a sink to the tree, or delays a late branch, breaks the limit unless it also brings u_hist_4's clock later. About 50 ps more in u_hist_4's clock chain would take the spread back to the flops' own 0.553 ns and put its lead inside the window too (an estimate from r21's arrivals, not a run). A metal fix could add it with a buffer of a spare group near the chain, at the cost of routing a clock net again, and revision 1 does not, since it adds no sink and leaves the tree as it is.
+The layout is not released yet: its release run r24 missed the clk_smp skew and insertion targets (runs/release_r24.rst), and the views to hand over stay release 2.0's. Revision 1's metal fix of the earlier layouts is described in doc/plan.rst (section Metal revision 1). Its scripts run at commit 0b3a47b.
 
 Low-power base, release 2.0
 ---------------------------
 
-Release 2.0, the low-power base, rebuilds the clock trees for power and for a skew margin and changes nothing at the pins: the ports, their order and shapes, the outline, the macro placement, the register map and the ID values (0x5450_4902 in the base, 0x5450_4912 with revision 1) stay as they are. What the chip sees changes in its figures only. The figures below are from its release run r23 (commit 5ccf821, runs/release_r23.rst), whose layout is trial t13's shape for shape, against release 1.4's run r22.
+Release 2.0, the low-power base, rebuilds the clock trees for power and for a skew margin and changes nothing at the pins: the ports, their order and shapes, the outline, the macro placement, the register map and the ID values of release 1.4 (0x5450_4902 in the base, 0x5450_4912 with revision 1) stay as they are. What the chip sees changes in its figures only. The figures below are from its release run r23 (commit 5ccf821, runs/release_r23.rst), whose layout is trial t13's shape for shape, against release 1.4's run r22.
 
 .. list-table::
    :header-rows: 1

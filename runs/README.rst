@@ -359,6 +359,42 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - views check and comparison passed (0.00 ps in both judged figures); both bad inputs failed as intended
      - as r23
      - views_t15.rst
+   * - r24
+     - release run of the new layout (commit 55e286e, fresh clone, 8 threads, --record): RTL with revision 1's counters, ID revision 2, the bridge's answer through rst_smp_n and the discard count's two-sample rule, outline held by flow/config.mk; one level to GDS with its ECO stage, sign-off, own checks and views
+     - extracted: +0.001 ns func slow (u_pipe_1.u_correct/offset_diff[13]), every mode and corner met
+     - 0.00 ns
+     - +0.093 ns func fast, every mode and corner met
+     - 0 (global route), 0 router violations, 0 antenna nets
+     - main rules clean, LVS clean; SIGNOFF FAIL, goals: clk_smp skew 0.630 ns against 0.55 ns; own clock report missed skew (0.661 ns) and insertion (3.051 ns); own-checks-bad 4 of 5 (the SRAM slew bad input did not break); views passed within 2 ps; not a release
+     - 1.226 mm2
+     - release_r24.rst
+   * - t16
+     - skew round on a copy of r24's build, pins moved only past window delays
+     - as r24
+     - not applicable
+     - as r24
+     - not applicable
+     - 3 gate clock pins moved, 10 late registers left; own report 0.661 ns
+     - as r24
+     - eco_skew_t18.rst
+   * - t17
+     - skew round on a copy of r24's build, pins moved past leaf buffers and window delays, no fanout guard
+     - +0.001 ns (flow's SDC)
+     - not applicable
+     - +0.093 ns fast (flow's SDC)
+     - not applicable
+     - 7 gate clock pins moved; own report 0.486 ns; one trunk net at 9 loads, over the fanout limit
+     - as r24
+     - eco_skew_t18.rst
+   * - t18
+     - skew round (flow/eco_clock_skew.tcl, commit 7653fa6) on a copy of r24's build, with emptied buffers removed and the fanout guard; sign-off, own checks, their bad inputs and views
+     - extracted: +0.001 ns func slow, every mode and corner met
+     - 0.00 ns
+     - +0.093 ns func fast, every mode and corner met
+     - 0 router violations, 0 antenna nets
+     - main rules clean, LVS clean; 29 passed, every goal met (clk_smp skew 0.461 ns, power 63.212 mW), record failed (release 2.0's figures); own checks 0 of 10 failed (lead pending), own-checks-bad 5 of 5, views passed
+     - 1.226 mm2
+     - eco_skew_t18.rst
 
 The trial runs past placement (c1 to c3 for the clock trees, g1 to g3 for global route) are on the placement of r5 and have their own record, cts_trial.rst. The best of them, c3, reached setup -0.156 ns (TNS -0.67 ns) and hold +0.050 ns after the tree, with hold buffers at 1.88% of the cell area, and a quick global route of it overflowed 916 times.
 
