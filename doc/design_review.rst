@@ -311,7 +311,7 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
      - Found by a run, not by the review: the delay ahead of the ungated subtree also delays the registers that drive the gate clones' enables, while the clones' clock pins stay early. In trial t13 the worst setup path, u_regs.pipe_mem_req[0] to a pipe-0 clone's enable, fell from +0.088 to +0.033 ns at func slow.
      - minor
      - Open: the enable registers' leaves can be fed from above the delay, as C3 proposes for the port registers. A setup margin in the repair does not recover it: in r23 the ECO stage's repair, with 0.05 ns of margin, ended with this endpoint as its worst at a WNS of 0.054 ns in its own table after 303 iterations, 10 resized cells and 2 buffers (+0.033 ns extracted).
-     - sign-off slack of trial t13 (runs/trial_t13.rst) and of the release run r23 (runs/release_r23.rst: +0.033130 ns)
+     - sign-off slack of trial t13 (runs/trial_t13.rst) and of the release run r23 (runs/release_r23.rst: +0.033130 ns). On the new layout (r24, t18) the worst setup path is another, u_pipe_1.u_correct/capture_position[1] to offset_diff[13] at +0.001382 ns, and the margin stays open
    * - C6
      - Found by a run, not by the review: on t13's base the new base routes mem_addr[6], _05752_ and _05779_ over spare group c04r08 on Metal2, and revision 1's ECO, which holds every untouched wire, shorted three of its new nets to them at the spares' outputs.
      - major
@@ -321,7 +321,7 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
      - Found by a run, not by the review: the views' SDC gave the clock pins no driving cell while sign-off drives them from an sg13g2_buf_8, so the views' clocks reach the registers 23 ps earlier. A port budgeted from a clock pin itself keeps that difference: in the release run r23 the worst hold in func at slow, smp_valid to u_ingress/word_valid, read 24.16 ps better in the views, and the views' comparison failed on both levels.
      - major
      - The views' SDC keeps sign-off's driving cell on the clock pins and its arrivals are measured with it, while the timing models are still written without it (flow/views/session.tcl, model.tcl, sdc.py).
-     - views comparison of r23 (failed), trial t15 on r23's database (runs/views_t15.rst: 0.00 ps in both judged figures), and the next release run
+     - views comparison of r23 (failed), trial t15 on r23's database (runs/views_t15.rst: 0.00 ps in both judged figures), release run r24 and trial t18 (within 2 ps in func at slow)
    * - B1
      - An ID read in revision 1: rst_smp_n falls 48.6 ns after the setup edge, after the clk_smp half has executed the read and raised its acknowledge. The clk_smp reset clears answer_rdata and answer_error, the acknowledge reaches pclk one edge ahead of the reset flag, and the transfer ends OKAY with prdata 0. A write to ID cut 50.2 ns after its setup edge ends without PSLVERR.
      - major
