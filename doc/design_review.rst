@@ -331,7 +331,7 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
      - The same cause in the record FIFO: rst_sys_n clears the Gray-coded discard count on one clk_sys edge, several bits at once, while clk_smp samples it, so REC_DISCARDS can read for one cycle a value that is neither the old count nor 0.
      - minor
      - clk_smp passes the synchronized count on only when two successive samples agree.
-     - no simulation: a zero-delay bench samples every bit of the clear on the same edge and never shows the mixed value. The fix rests on its structure and on sign-off's crossing check of r24.
+     - A zero-delay bench samples every bit of the clear on the same edge and never shows the mixed value, so test=torn_discard (built by make claims-bad) makes one: after a first rst_sys_n has counted 16 discards (Gray 18), the synchronizer's first stage takes Gray 10 on the first clk_smp edge after the second rst_sys_n clears the count, and REC_DISCARDS must take only values that the clk_sys count held within 6 clk_smp periods. The RTL passes; a copy with the filter's condition taken out fails with REC_DISCARDS at Gray 10. Sign-off's crossing check of r24.
    * - B3
      - flow/config.mk set neither DIE_AREA nor CORE_AREA, so every build sized the die again from its cell area at 52%, and the only check, die_area_um2 at most 4,136,000 um2, let the die shrink. A new netlist would have moved every edge and pin with nothing failing.
      - major

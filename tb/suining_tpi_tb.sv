@@ -3430,6 +3430,7 @@ module suining_tpi_tb;
   // MUTANT CLAIMS
   // The sign-off command takes no bench that reaches inside the design, so these checkers of the claims made for
   // the mutant survivors are built only with CLAIMS defined, by make claims-bad.
+  // The torn discard sample (below) reaches inside too and is built the same way.
   claims_pipe #(.PIPE(0)) claims_pipe_0 (
     .clk           (dut.u_pipe_0.clk),
     .gclk          (dut.u_pipe_0.gclk),
@@ -3511,6 +3512,102 @@ module suining_tpi_tb;
     release dut.u_dispatch.stale;
   endtask
 
+  // TORN DISCARD SAMPLE
+  // rst_sys_n clears the Gray-coded discard count in one clk_sys edge, several bits at once, and a clk_smp sample
+  // taken across that edge may hold any mix of the old and the new bits. No zero-delay simulation makes such a sample,
+  // so test=torn_discard makes one: the synchronizer's first stage takes, for one clk_smp clock, the count of the last
+  // rst_sys_n with one of its set bits cleared. While the watch is on, every value that REC_DISCARDS takes must be one
+  // that the clk_sys count held within the last 6 clk_smp periods.
+  bit         discard_watch = 0;
+  realtime    discard_held_at [$];
+  logic [7:0] discard_held [$];
+  logic [7:0] discard_shown = '0;
+  logic [7:0] discard_torn = '0;
+  int         discard_torn_clocks = 0;
+  bit         discard_torn_counting = 0;
+
+  // The clk_sys count changes on a rising clk_sys edge or when rst_sys_n falls, and is read at the falling edge after.
+  always @(negedge clk_sys)
+    if (discard_watch && (discard_held.size() == 0 || discard_held[$] != dut.u_fifo.discard_gray_sys)) begin
+      discard_held_at.push_back($realtime);
+      discard_held.push_back(dut.u_fifo.discard_gray_sys);
+    end
+
+  always @(negedge clk_smp)
+    if (discard_watch && dut.u_fifo.discard_gray != discard_shown) begin
+      bit      found;
+      realtime held_until;
+      string   held_text;
+      found = 0;
+      discard_shown = dut.u_fifo.discard_gray;
+      for (int i = 0; i < discard_held.size(); i++) begin
+        held_until = i + 1 < discard_held.size() ? discard_held_at[i + 1] : $realtime;
+        if (discard_held[i] == discard_shown && held_until >= $realtime - 6.0 * smp_period)
+          found = 1;
+      end
+      if (!found) begin
+        held_text = "";
+        for (int i = discard_held.size() > 4 ? discard_held.size() - 4 : 0; i < discard_held.size(); i++)
+          held_text = {held_text, $sformatf(" %02x from %0.3f ns", discard_held[i], discard_held_at[i])};
+        fail($sformatf("discard count: REC_DISCARDS took Gray %02x, which the clk_sys count did not hold in the last 6 clk_smp periods (last held:%s)",
+                       discard_shown, held_text));
+      end
+    end
+
+  always @(negedge clk_smp)
+    if (discard_torn_counting && dut.u_fifo.u_discard_sync.q == discard_torn)
+      discard_torn_clocks++;
+
+  task automatic test_torn_discard();
+    int settings [$];
+    logic [7:0] count_before;
+    settings = {2};
+    bring_up(settings);
+    sine_traffic(512.0, 280.0, 18.6, 3);
+    traffic_on(3);
+    discard_shown = dut.u_fifo.discard_gray;
+    discard_watch = 1;
+
+    // Records discarded by a first rst_sys_n with the FIFO full give a count to clear
+    discard_episode++;
+    fill_and_hold(4, FATE_DISCARDED, FATE_DELIVER);
+    ready_mode = READY_ON;
+    sys_reset(24);
+    wait_sys(300);
+    count_before = dut.u_fifo.discard_gray_sys;
+    if ($countones(count_before) < 2)
+      fail($sformatf("bench: the discard count's Gray code %02x has fewer than two set bits to tear", count_before));
+    discard_torn = count_before & (count_before - 8'd1);
+    note($sformatf("discard count %02x before the second rst_sys_n, torn sample %02x", count_before, discard_torn));
+
+    // The second rst_sys_n clears it when the clk_sys domain's reset falls, and the first clk_smp sample after the
+    // clear is torn. The force ends 1 ns after it starts, and the first stage keeps the value until the next rising
+    // clk_smp edge loads the second stage with it.
+    fork
+      sys_reset(24);
+      begin
+        wait (!dut.u_fifo.rst_sys_n);
+        @(negedge clk_smp);
+        discard_torn_counting = 1;
+        force dut.u_fifo.u_discard_sync.meta = discard_torn;
+        #1.0;
+        release dut.u_fifo.u_discard_sync.meta;
+      end
+    join
+    wait_smp(100);
+    discard_torn_counting = 0;
+    if (discard_torn_clocks != 1)
+      fail($sformatf("bench: the synchronized discard count was torn for %0d clk_smp clocks, not 1", discard_torn_clocks));
+    if (dut.u_fifo.discard_gray !== 8'd0)
+      fail($sformatf("discard count: REC_DISCARDS holds Gray %02x, not 0, after rst_sys_n with the FIFO empty", dut.u_fifo.discard_gray));
+    discard_watch = 0;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
   task automatic test_claims();
     if (!$value$plusargs("bad_claim=%d", bad_claim))
       bad_claim = 0;
@@ -3565,6 +3662,7 @@ module suining_tpi_tb;
       "random":    test_random();
 `ifdef CLAIMS
       "claims":    test_claims();
+      "torn_discard": test_torn_discard();
 `endif
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -24,6 +24,6 @@ xsim-gates:
 xsim-gates-bad:
 	XSIM_SYNTH_NETLIST=$(XSIM_SYNTH_NETLIST) tests/cases/xsim/run_gates.sh
 
-# MUTANT CLAIMS
+# MUTANT CLAIMS AND THE TORN DISCARD SAMPLE
 claims-bad:
 	tests/cases/claims/run.sh

@@ -45,14 +45,40 @@ done
 
 # BUILD
 # The options of the sign-off command's bench build, with CLAIMS added.
-verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+# The second build is the bad input of the torn discard sample: the record FIFO
+# with its filter's condition taken out, so that clk_smp passes every
+# synchronized sample of the discard count on, as before the filter.
+mkdir -p "$work/unfiltered"
+sed 's/if (discard_gray_sampled == discard_gray_last) begin/if (1'"'"'b1) begin/' \
+  rtl/tpi_record_fifo.sv > "$work/unfiltered/tpi_record_fifo.sv"
+if cmp -s rtl/tpi_record_fifo.sv "$work/unfiltered/tpi_record_fifo.sv"; then
+  fail "the discard filter's condition was not found in rtl/tpi_record_fifo.sv"
+fi
+unfiltered_files=()
+for file in "${files[@]}"; do
+  if [ "$file" = rtl/tpi_record_fifo.sv ]; then
+    unfiltered_files+=("$work/unfiltered/tpi_record_fifo.sv")
+  else
+    unfiltered_files+=("$file")
+  fi
+done
+
+build_bench() {
+  local dir=$1
+  shift
+  verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DCLAIMS \
-  --cc --main --exe --build -j 4 --Mdir "$work/obj" --top-module suining_tpi_tb -o bench \
-  --x-initial unique --x-assign unique -Itb -Irtl -I. \
-  "$work/cells.v" verify/clock_gates.v "${memories[@]}" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "${files[@]}" > "$work/build.log" 2>&1 || {
+    --cc --main --exe --build -j 4 --Mdir "$dir" --top-module suining_tpi_tb -o bench \
+    --x-initial unique --x-assign unique -Itb -I. \
+    "$work/cells.v" verify/clock_gates.v "${memories[@]}" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$@"
+}
+
+build_bench "$work/obj_unfiltered" "${unfiltered_files[@]}" > "$work/build_unfiltered.log" 2>&1 &
+unfiltered_pid=$!
+build_bench "$work/obj" "${files[@]}" > "$work/build.log" 2>&1 || {
   grep -m 20 "%Error" "$work/build.log" || tail -20 "$work/build.log"
   fail "the bench does not build"
 }
@@ -105,6 +131,40 @@ for number in 1 2 3 4; do
     fi
   fi
 done
+# TORN DISCARD SAMPLE
+# test=torn_discard forces one torn sample of the discard count across the
+# clear by rst_sys_n (tb/suining_tpi_tb.sv, section TORN DISCARD SAMPLE). The
+# RTL must keep it out of REC_DISCARDS, and the copy without the filter must
+# fail on it.
+log=$work/torn_discard.log
+"$work/obj/bench" +verilator+seed+1 +test=torn_discard +period_ns=$period > "$log" 2>&1 || true
+if grep -q "^BENCH PASS" "$log" && ! grep -qE "^BENCH FAIL|^ERROR|%Error" "$log"; then
+  echo "torn discard sample: kept out of REC_DISCARDS"
+  grep -m 1 "torn sample" "$log" || true
+  passed=$((passed + 1))
+else
+  echo "torn discard sample: the run does not pass"
+  grep -m 5 -E "^ERROR|^BENCH|%Error" "$log" || tail -5 "$log"
+  failed=$((failed + 1))
+fi
+if ! wait "$unfiltered_pid"; then
+  grep -m 20 "%Error" "$work/build_unfiltered.log" || tail -20 "$work/build_unfiltered.log"
+  echo "torn discard sample without the filter: the bench does not build"
+  failed=$((failed + 1))
+else
+  log=$work/torn_discard_unfiltered.log
+  "$work/obj_unfiltered/bench" +verilator+seed+1 +test=torn_discard +period_ns=$period > "$log" 2>&1 || true
+  if grep -q "^BENCH FAIL" "$log" && grep -q "ERROR at [^:]*: discard count: REC_DISCARDS took Gray" "$log"; then
+    echo "torn discard sample without the filter: failed as intended"
+    grep -m 1 "ERROR at [^:]*: discard count: REC_DISCARDS took Gray" "$log"
+    passed=$((passed + 1))
+  else
+    echo "torn discard sample without the filter: the run did not fail on REC_DISCARDS"
+    grep -m 5 -E "^ERROR|^BENCH|%Error" "$log" || tail -5 "$log"
+    failed=$((failed + 1))
+  fi
+fi
+
 echo "claims-bad: $(($(date +%s) - start)) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -19,7 +19,6 @@ Open:
 - Release 3.0: a fresh-clone release run of the main line with the skew round.
 - Setup margin: +0.001 ns in r24 and t18 at func slow (u_pipe_1.u_correct/offset_diff[13]), against +0.033 ns in r23 (doc/design_review.rst C5 on the enable paths).
 - The SRAM clock lead misses 0.2 ns at thirteen macro pins in r24 (0.137 to 0.196 ns at slow), pending in signoff/pending.
-- REC_DISCARDS' two-sample rule (B2) rests on its structure: no zero-delay simulation shows a half-cleared count.
 - Every clk_smp trunk buffer is an sg13g2_buf_16.
 
 ## Targets and results
@@ -53,7 +52,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff` on lock, design, bench, mutants and coverage, the four-state simulations and their bad inputs, the mutant survivors' claim checkers (`make claims-bad`), the flow through placement with `signoff --early` and the floorplan check on good and broken floorplans, the spare report, and the layer XOR on generated layouts (`make layerxor-bad`, which must pass a metal-only change and fail a moved cell and a change on a held metal layer). It took 8 minutes 18 seconds on a clean clone of commit 61877b2 with an empty HOME.
+It runs `signoff` on lock, design, bench, mutants and coverage, the four-state simulations and their bad inputs, the mutant survivors' claim checkers and the torn discard sample, which must pass on the RTL and fail on a copy without the two-sample rule (`make claims-bad`), the flow through placement with `signoff --early` and the floorplan check on good and broken floorplans, the spare report, and the layer XOR on generated layouts (`make layerxor-bad`, which must pass a metal-only change and fail a moved cell and a change on a held metal layer). It took 8 minutes 18 seconds on a clean clone of commit 61877b2 with an empty HOME.
 
 `make signoff` builds the layout to GDS with its ECO stage (`make eco`, whose last rounds move clock pins off long leaves and, for skew, past late leaf buffers), signs it off, and runs the own checks (`make own-checks`: clock report with the SRAM leads and slews, hold-buffer split, scan trace, SRAM paths, floorplan, scan shift and four-state simulations), their bad inputs (`make own-checks-bad`) and the hand-off views (`make views`) beside them. Every part runs, also after another has failed, and the target fails when any part fails. An own check's miss that stands in signoff/pending prints FAIL (pending) and does not fail the target. Each stage reruns only when the content of its inputs changes, and `build/` is a link to a folder outside the checkout, so that every build starts from the committed files. In release run r24 everything took 2 hours 34 minutes at 8 threads, without the skew round, which took 12 minutes in trial t18.
 
