@@ -311,7 +311,7 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
      - Found by a run, not by the review: the delay ahead of the ungated subtree also delays the registers that drive the gate clones' enables, while the clones' clock pins stay early. In trial t13 the worst setup path, u_regs.pipe_mem_req[0] to a pipe-0 clone's enable, fell from +0.088 to +0.033 ns at func slow.
      - minor
      - Open: the enable registers' leaves can be fed from above the delay, as C3 proposes for the port registers. A setup margin in the repair does not recover it: in r23 the ECO stage's repair, with 0.05 ns of margin, ended with this endpoint as its worst at a WNS of 0.054 ns in its own table after 303 iterations, 10 resized cells and 2 buffers (+0.033 ns extracted).
-     - sign-off slack of trial t13 (runs/trial_t13.rst) and of the release run r23 (runs/release_r23.rst: +0.033130 ns). On the new layout (r24, t18) the worst setup path is another, u_pipe_1.u_correct/capture_position[1] to offset_diff[13] at +0.001382 ns, and the margin stays open
+     - sign-off slack of trial t13 (runs/trial_t13.rst) and of the release run r23 (runs/release_r23.rst: +0.033130 ns). On the new layout (r24, t18 and release run r25) the worst setup path is another, u_pipe_1.u_correct/capture_position[1] to offset_diff[13] at +0.001382 ns, and the margin stays open
    * - C6
      - Found by a run, not by the review: on t13's base the new base routes mem_addr[6], _05752_ and _05779_ over spare group c04r08 on Metal2, and revision 1's ECO, which holds every untouched wire, shorted three of its new nets to them at the spares' outputs.
      - major
@@ -321,12 +321,12 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
      - Found by a run, not by the review: the views' SDC gave the clock pins no driving cell while sign-off drives them from an sg13g2_buf_8, so the views' clocks reach the registers 23 ps earlier. A port budgeted from a clock pin itself keeps that difference: in the release run r23 the worst hold in func at slow, smp_valid to u_ingress/word_valid, read 24.16 ps better in the views, and the views' comparison failed on both levels.
      - major
      - The views' SDC keeps sign-off's driving cell on the clock pins and its arrivals are measured with it, while the timing models are still written without it (flow/views/session.tcl, model.tcl, sdc.py).
-     - views comparison of r23 (failed), trial t15 on r23's database (runs/views_t15.rst: 0.00 ps in both judged figures), release run r24 and trial t18 (within 2 ps in func at slow)
+     - views comparison of r23 (failed), trial t15 on r23's database (runs/views_t15.rst: 0.00 ps in both judged figures), release runs r24 and r25 and trial t18 (within 2 ps in func at slow)
    * - B1
      - An ID read in revision 1: rst_smp_n falls 48.6 ns after the setup edge, after the clk_smp half has executed the read and raised its acknowledge. The clk_smp reset clears answer_rdata and answer_error, the acknowledge reaches pclk one edge ahead of the reset flag, and the transfer ends OKAY with prdata 0. A write to ID cut 50.2 ns after its setup edge ends without PSLVERR.
      - major
      - The answer fields take no reset. They are written before the acknowledge rises and no access starts again before the request falls, so they hold while pclk can take them. The sign-off crossing reason says so, and the interface specification (section Resets) says what a transfer caught by rst_smp_n ends with.
-     - test=reset_apb, rst_smp_n falling at 69 points 2.5 ns apart across ID reads and across ID writes: on the earlier bridge 32 points failed (falls at 50.0 to 87.5 ns), with the fix all pass; the release run r24
+     - test=reset_apb, rst_smp_n falling at 69 points 2.5 ns apart across ID reads and across ID writes: on the earlier bridge 32 points failed (falls at 50.0 to 87.5 ns), with the fix all pass; the release runs r24 and r25
    * - B2
      - The same cause in the record FIFO: rst_sys_n clears the Gray-coded discard count on one clk_sys edge, several bits at once, while clk_smp samples it, so REC_DISCARDS can read for one cycle a value that is neither the old count nor 0.
      - minor
@@ -336,7 +336,7 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
      - flow/config.mk set neither DIE_AREA nor CORE_AREA, so every build sized the die again from its cell area at 52%, and the only check, die_area_um2 at most 4,136,000 um2, let the die shrink. A new netlist would have moved every edge and pin with nothing failing.
      - major
      - flow/config.mk gives the released die and core, which the floorplan keeps, and the limits bound die_area_um2 from 4,135,800 to 4,136,000 um2.
-     - floorplan log and sign-off size check of the release run r24 (runs/release_r24.rst)
+     - floorplan log and sign-off size check of the release runs r24 and r25 (runs/release_r24.rst, runs/release_r25.rst)
    * - B4
      - Two single resets close together: rst_sys_n low for 10 clk_sys cycles, then rst_smp_n falling 10 to 20 ns after its release. The write side still reads clk_sys as in reset and clears the write pointer, and the read side offers 10 to 20 records again that had already passed. With rst_smp_n first and rst_sys_n 0 to 3 clk_sys cycles after its release, the read pointer alone clears and REC_DISCARDS counts records that had passed.
      - minor
@@ -346,4 +346,4 @@ The spare-cell plan (doc/plan.rst, section Spare cells) was reviewed against the
      - Found by a run, not by the review: in r24 the new netlist moved the placement, and the same tree scripts left one last-level trunk net at 0.381 pF with a window delay and leaf buffers behind it. Thirteen registers of seven gate clones arrived up to 3.031 ns at func slow, so the clk_smp skew read 0.630 ns by sign-off against 0.55 ns and the insertion 3.051 ns against 3.0 ns.
      - major
      - The ECO stage ends with a skew round (flow/eco_clock_skew.tcl): a register later than 0.50 ns after the earliest sink has its clock pin, or its gate's, moved past the leaf buffer or window delay ahead of it, an emptied buffer is removed, and no net goes past a fanout of 8 (doc/plan.rst, section Clock trees).
-     - trials t16, t17 and t18 on r24's database (runs/eco_skew_t18.rst: 0.461 ns by sign-off, insertion 2.874 ns, every goal met); the next release run
+     - trials t16, t17 and t18 on r24's database (runs/eco_skew_t18.rst: 0.461 ns by sign-off, insertion 2.874 ns, every goal met); release run r25 (runs/release_r25.rst: the same seven pins moved, 0.461 ns by sign-off, 0.484 ns and insertion 2.874 ns by the own report, SIGNOFF PASS)

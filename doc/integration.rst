@@ -3,7 +3,7 @@ Suining-TPI integration notes
 
 Suining-TPI is placed four times on the acquisition ASIC, once for each channel. Every copy is the same hard block, one flat layout in IHP SG13G2 with ten SRAM macros, its signals on Metal1 to Metal5 and its supply pins on TopMetal1. These notes give what the chip must provide around each copy and what the block's views assume of it. The ports and registers are specified in the interface specification and the structure in the plan.
 
-The figures here come from run r17, the release run of release 1.1 (runs/release_r17.rst), whose views passed their own check, unless a table or line names another run. The last release is 2.0, signed off in its release run r23 (commit 5ccf821, runs/release_r23.rst), with the outline, pins and macro placement of release 1.1 and the spare-cell groups of release 1.3, and its views are the ones to hand over. Later layouts differ from r17's in their cells and wires, so their timing, clock and power figures differ from r17's in this note; the README's table gives each release's own. The main line's new layout is not released (section New layout after release 2.0).
+The figures here come from run r17, the release run of release 1.1 (runs/release_r17.rst), whose views passed their own check, unless a table or line names another run. The last release is 3.0, signed off in its release run r25 (commit e7d48c3, runs/release_r25.rst), a new layout with the outline, pins and macro placement of release 1.1 and the spare-cell groups of release 1.3, and its views are the ones to hand over (section New layout, release 3.0). Later layouts differ from r17's in their cells and wires, so their timing, clock and power figures differ from r17's in this note; the README's table gives each release's own.
 
 Outline and placement
 ---------------------
@@ -372,8 +372,8 @@ From release 1.3 each copy carries 144 groups of spare cells for metal-only fixe
 
 The figures are the spare report's (flow/spare_report.py, `make spare-report`, one of the own checks) on the final database of the release run r21 (runs/release_r21.rst), after the ECO stage: 144 groups (20 in the channels, 117 from the lattice, 7 added for reach), and 2.83% of that database's 1,262,623 um2 of other standard cells. The groups' places come from flow/spares.tcl on the floorplan, before placement, where r20 had the same 144 groups. A fix that uses them follows doc/plan.rst (section Spare cells); trial t2 (runs/spare_trials.rst) carried one out on a copy of this layout.
 
-New layout after release 2.0
-----------------------------
+New layout, release 3.0
+-----------------------
 
 The main line's RTL is laid out anew on release 2.0's floorplan: the outline and core that flow/config.mk now holds, the pins that flow/pins.tcl places from the die alone, so every pin keeps its place, the macro placement, the spare lattice and the tree scripts. What software sees changes in four ways:
 
@@ -382,7 +382,7 @@ The main line's RTL is laid out anew on release 2.0's floorplan: the outline and
 - A transfer that rst_smp_n catches ends either with PSLVERR or as executed, with the register's value (interface specification, section Resets). In revisions 0 and 1 such a read could end without PSLVERR and return 0, so a driver for them retries a read that returns 0 during a sample-port reset.
 - REC_DISCARDS follows the clk_sys count two clk_smp cycles later than before, since clk_smp now takes the count only when two successive samples agree.
 
-The layout is not released yet: its release run r24 missed the clk_smp skew and insertion targets (runs/release_r24.rst), and the views to hand over stay release 2.0's. Revision 1's metal fix of the earlier layouts is described in doc/plan.rst (section Metal revision 1). Its scripts run at commit 0b3a47b.
+This layout is release 3.0, signed off in release run r25 (runs/release_r25.rst), and its views replace release 2.0's. Its figures against release 2.0: power 63.2 mW (clock 29.5 mW) for 64.0 mW, clk_smp skew 0.461 ns for 0.454 ns, worst setup +0.001 ns for +0.033 ns at func slow, worst hold +0.093 ns for +0.101 ns, IR drop 0.27% for 0.35%. Revision 1's metal fix of the earlier layouts is described in doc/plan.rst (section Metal revision 1). Its scripts run at commit 0b3a47b.
 
 Low-power base, release 2.0
 ---------------------------

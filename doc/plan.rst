@@ -257,7 +257,7 @@ The SRAM clock pins are held off the register tree while it is built. Each then 
 
 Skew counts every sink, so the 0.55 ns hold the SRAM clock lead of 0.2 ns below the flops' mean, the gate delay of up to 0.26 ns above the gates' pins, and the spread of the tree. The chain rounds stop once a lead lies within 0.05 ns of 0.2 ns, and a chain buffer moves a lead by 0.11 to 0.19 ns at slow, so a lead at the tree lies between about 0.13 and 0.26 ns (t13). A lead of 0.3 ns would stand 0.1 ns before the window and take the skew past 0.55 ns, which the clock report on the extracted layout would show. The SRAM clock lead therefore takes the lower end of the architecture's 0.2 to 0.4 ns. The cost is hold at the SRAM address and data pins. The macro captures a lead earlier than the register that launches the data, so every 0.1 ns of lead gives these pins 0.1 ns more hold slack, and a lead of 0.2 ns needs more delay cells there than one of 0.3 ns would. The ECO stage repairs them on the extracted layout at every corner, and the hold-buffer report gives their area for each run.
 
-The window delays are sized on placement estimates, and extraction can turn a delayed leaf, or a leaf at the end of a long trunk net, into the latest branch of the tree: in r24 the same scripts as in r23 gave 0.630 ns of skew and 3.051 ns of insertion, from thirteen registers behind one window delay and three leaf buffers. The ECO stage therefore ends with a skew round (flow/eco_clock_skew.tcl). On its own extraction at func slow, every clk_smp register that arrives more than 0.50 ns after the earliest sink has its clock pin, or its gate's, moved to the input net of the leaf buffer or window delay ahead of it. A buffer left without loads is removed, and no target net goes past the fanout limit of 8. Only those pins and their nets' wires change. On r24's database this moved seven gate clock pins and took the skew to 0.484 ns and the insertion to 2.874 ns (trial t18).
+The window delays are sized on placement estimates, and extraction can turn a delayed leaf, or a leaf at the end of a long trunk net, into the latest branch of the tree: in r24 the same scripts as in r23 gave 0.630 ns of skew and 3.051 ns of insertion, from thirteen registers behind one window delay and three leaf buffers. The ECO stage therefore ends with a skew round (flow/eco_clock_skew.tcl). On its own extraction at func slow, every clk_smp register that arrives more than 0.50 ns after the earliest sink has its clock pin, or its gate's, moved to the input net of the leaf buffer or window delay ahead of it. A buffer left without loads is removed, and no target net goes past the fanout limit of 8. Only those pins and their nets' wires change. On r24's database this moved seven gate clock pins and took the skew to 0.484 ns and the insertion to 2.874 ns (trial t18), and release run r25 moved the same seven pins (0.461 ns by sign-off).
 
 scan_clk legs
 ~~~~~~~~~~~~~

@@ -121,9 +121,16 @@ The sign-off command does not take a bench that reaches inside the design, becau
      - the stale flag of the dispatch held at 0 for the clock of a tag 0, lane 0 qualify at a multiple of 512
      - minus_two_stale
 
-In the last run of ``make claims-bad`` all twelve runs passed with the checkers, and each broken claim failed with its expected messages within 600 clk_smp cycles, and no other checker failed. The target took 131 s, of which the Verilator build took about 90 s.
+In an earlier run of ``make claims-bad``, before the torn discard sample below was added, all twelve runs passed with the checkers, and each broken claim failed with its expected messages within 600 clk_smp cycles, and no other checker failed. The target took 131 s, of which the Verilator build took about 90 s.
 
 A reset that holds from time 0 gives the simulator no edge, and with the gate shut the pipe's flops keep their start values until the first gated clock. The window checks therefore start one gated clock after a reset. No test drove a tag 0, lane 0 qualify at a multiple of 512 before, so test=age now issues one after its ages around the limits, and minus_two_stale acts once in every run of test=age.
+
+Torn discard sample
+~~~~~~~~~~~~~~~~~~~
+
+rst_sys_n clears the record FIFO's Gray-coded discard count on one clk_sys edge, several bits at once, and a clk_smp sample taken across that edge may hold a mix of the old and the new bits. clk_smp therefore passes the synchronized count to REC_DISCARDS only when two successive samples agree. A zero-delay simulation samples every bit of the clear on the same edge, so ``make claims-bad`` also runs test=torn_discard, which makes such a sample by force. After a first rst_sys_n with the FIFO full has counted 16 discards (Gray 18), the synchronizer's first stage is forced to Gray 10 (one set bit cleared) for the first clk_smp edge after the second rst_sys_n clears the count. A watch on REC_DISCARDS' Gray value accepts only values that the clk_sys count held within the last 6 clk_smp periods, and the bench checks that the torn value stood in the second stage for exactly one clk_smp clock, so that the run cannot pass without the torn sample. The target also builds the bench with a copy of the record FIFO whose filter condition is taken out, as before the two-sample rule, and that run must fail with REC_DISCARDS at Gray 10.
+
+In the clean-clone CI run of commit becb021 the RTL kept the torn value out, and the copy without the rule failed at 470,804 ns with REC_DISCARDS at Gray 10 (the clk_sys count had been cleared at 470,791 ns). The two Verilator builds run side by side, and the whole target, the four broken claims included, took 227 s there.
 
 Scan shift simulation
 ---------------------

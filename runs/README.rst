@@ -44,6 +44,11 @@ Each release is a tag on the commit that its release run built from a fresh clon
      - r23
      - SIGNOFF PASS suining_tpi, 29 passed, and SIGNOFF PASS suining_tpi_eco1, 30 passed (30 and 31 with --release); `make signoff` exited 2 on the views' comparison of both levels (24 ps of hold at the sample port, fixed after the tag, t15)
      - the low-power base: clock trees rebuilt for power (63.983 mW for 86.635, clock 30.352 mW for 52.849) and a clk_smp skew margin (0.454 ns for 0.598), SRAM clock slew 42.8 ps at most; revision 1 carried onto it with the nets across its spare outputs routed again
+   * - 3.0 (v3.0)
+     - e7d48c3
+     - r25
+     - SIGNOFF PASS suining_tpi, 29 passed (30 with --release); `make signoff` exited 0
+     - a new layout on release 2.0's floorplan: RTL with revision 1's counter rule and ID revision 2 (0x5450_4922), the register bridge's answer kept through rst_smp_n, the discard count's two-sample rule, the outline held by flow/config.mk, and the ECO stage's skew round (clk_smp skew 0.461 ns; r24, without it, 0.630 ns); one level, revision 1's metal fix no longer built
 
 Run table
 ---------
@@ -392,9 +397,18 @@ One line for each run of the flow on the real RTL. Timing at placement uses idea
      - 0.00 ns
      - +0.093 ns func fast, every mode and corner met
      - 0 router violations, 0 antenna nets
-     - main rules clean, LVS clean; 29 passed, every goal met (clk_smp skew 0.461 ns, power 63.212 mW), record failed (release 2.0's figures); own checks 0 of 10 failed (lead pending), own-checks-bad 5 of 5, views passed
+     - main rules clean, LVS clean; 29 passed, every goal met (clk_smp skew 0.461 ns, power 63.212 mW), record failed (release 2.0's figures); own checks 0 of 10 failed (lead pending), own-checks-bad 5 of 5, views passed; the kit's extra DRC rules on its GDS clean (862 rules, drc_extra_t18.rst)
      - 1.226 mm2
      - eco_skew_t18.rst
+   * - r25
+     - release run of release 3.0 (commit e7d48c3, fresh clone, 8 threads, --record): r24's build with the ECO stage's skew round; one level to GDS, sign-off, own checks and views, then signoff --release on the same build; the same shapes as t18 on every layer
+     - extracted: +0.001 ns func slow (u_pipe_1.u_correct/offset_diff[13]), every mode and corner met
+     - 0.00 ns
+     - +0.093 ns func fast, every mode and corner met
+     - 0 (global route), 0 router violations, 0 antenna nets
+     - main rules clean (extra rules clean on the same shapes, t18), LVS clean; SIGNOFF PASS suining_tpi (29 passed), record written; SIGNOFF PASS with --release (30 passed, record 18 of 18); clk_smp skew 0.461 ns, power 63.212 mW; own checks 0 of 10 failed (lead pending), own-checks-bad 5 of 5, views passed within 2 ps
+     - 1.226 mm2
+     - release_r25.rst
 
 The trial runs past placement (c1 to c3 for the clock trees, g1 to g3 for global route) are on the placement of r5 and have their own record, cts_trial.rst. The best of them, c3, reached setup -0.156 ns (TNS -0.67 ns) and hold +0.050 ns after the tree, with hold buffers at 1.88% of the cell area, and a quick global route of it overflowed 916 times.
 

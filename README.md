@@ -2,30 +2,29 @@
 
 Suining-TPI is the trigger-time interpolator of one channel of a four-channel oscilloscope acquisition ASIC. It takes the channel's 960 MS/s stream as eight 10-bit samples per 120 MHz clock, flags trigger crossings to the trigger sequencer, and for each crossing that the sequencer qualifies it corrects the four interleaved sub-converters' gain, offset and skew and bisects an 8-tap sinc interpolation to 1/256 of a sample. It is one flat block in IHP SG13G2 with ten SRAM macros, built with OpenROAD-flow-scripts and the project's own floorplan, grid, clock, scan and repair scripts.
 
-<img src="runs/route_t18.png" width="240" alt="Routed block of trial t18 (the new layout of r24 with its skew round): macros dark grey in the east column with their registers in bands along the pin edges, pipe 0 red in the north, pipe 1 orange in the south, dispatch and history blue, record FIFO green, spare-cell groups black">
+<img src="runs/route_r25.png" width="240" alt="Routed block of release run r25 (release 3.0): macros dark grey in the east column with their registers in bands along the pin edges, pipe 0 red in the north, pipe 1 orange in the south, dispatch and history blue, record FIFO green, spare-cell groups black">
 
-Routed block of trial t18, the new layout of release run r24 after the ECO stage's skew round (cells coloured by unit, macros dark grey, spare-cell groups black, fill left out).
+Routed block of release run r25, release 3.0 (cells coloured by unit, macros dark grey, spare-cell groups black, fill left out).
 
 ## Status
 
-The last release is 2.0 (tag v2.0, commit 5ccf821, release run r23, runs/release_r23.rst): SIGNOFF PASS for the base, suining_tpi, and for metal revision 1, suining_tpi_eco1, from one `make signoff` of a fresh clone. Its views are the ones to hand over. Every release, with its commit, run and verdicts, is in runs/README.rst.
+The last release is 3.0 (tag v3.0, commit e7d48c3, release run r25, runs/release_r25.rst): SIGNOFF PASS for the one level, suining_tpi, from one `make signoff` of a fresh clone, and again with `signoff run --release` on the same build. Its views are the ones to hand over. Every release, with its commit, run and verdicts, is in runs/README.rst.
 
-The main line is a new layout of one level, suining_tpi, on release 2.0's floorplan. Its RTL carries revision 1's counter rule and ID revision 2 (ID 0x5450_4922), keeps the register bridge's answer through rst_smp_n, and passes the discard count to clk_smp only when two samples agree (doc/design_review.rst B1, B2). flow/config.mk holds the released outline (B3). Its release run r24 (commit 55e286e, runs/release_r24.rst) ended SIGNOFF FAIL on one goal, the clk_smp skew (0.630 ns against 0.55 ns), and the own clock report also missed the insertion (3.051 ns against 3.0 ns), so it is not a release. The ECO stage's new skew round (flow/eco_clock_skew.tcl), run on r24's routed database as trial t18 (runs/eco_skew_t18.rst), passed every layout check and every goal (clk_smp skew 0.461 ns by sign-off, 0.484 ns by the own report, insertion 2.874 ns) and failed only the record, which holds release 2.0's figures; its own checks failed 0 of 10. Release 3.0 needs a release run of the main line with that round.
+Release 3.0 is a new layout on release 2.0's floorplan. Its RTL carries revision 1's counter rule and ID revision 2 (ID 0x5450_4922), keeps the register bridge's answer through rst_smp_n, and passes the discard count to clk_smp only when two samples agree (doc/design_review.rst B1, B2). flow/config.mk holds the released outline (B3). The first release run of this layout, r24 (runs/release_r24.rst), missed the clk_smp skew (0.630 ns against 0.55 ns); the ECO stage's skew round (flow/eco_clock_skew.tcl, B5) took it to 0.461 ns in r25. The commits after e7d48c3 change the bench's torn-sample test, its test script and documents only; the RTL, constraints and flow are release 3.0's.
 
 Revision 1's metal fix of the earlier layouts, with its patches (eco/), scripts (flow/eco1*, flow/eco1.mk), sign-off configuration (signoff/suining_tpi_eco1.toml) and the checks of its patched sources, is no longer part of the build or of CI. Those files run at commit 0b3a47b.
 
 Open:
 
-- Release 3.0: a fresh-clone release run of the main line with the skew round.
-- Setup margin: +0.001 ns in r24 and t18 at func slow (u_pipe_1.u_correct/offset_diff[13]), against +0.033 ns in r23 (doc/design_review.rst C5 on the enable paths).
-- The SRAM clock lead misses 0.2 ns at thirteen macro pins in r24 (0.137 to 0.196 ns at slow), pending in signoff/pending.
+- Setup margin: +0.001 ns in r25 at func slow (u_pipe_1.u_correct/offset_diff[13]), against +0.033 ns in r23 (doc/design_review.rst C5 on the enable paths).
+- The SRAM clock lead misses 0.2 ns at thirteen macro pins in r25 (0.137 to 0.196 ns at slow), pending in signoff/pending.
 - Every clk_smp trunk buffer is an sg13g2_buf_16.
 
 ## Targets and results
 
-Release 2.0 from r23; the main line's new layout from r24 and, after the skew round, from trial t18 on r24's database.
+Release 2.0 from its release run r23, the new layout's first release run r24 (not a release), and release 3.0 from its release run r25, which has the same shapes on every layer as trial t18 on r24's database with the skew round.
 
-| target | specification | release 2.0 (r23) | new layout (r24) | new layout with the skew round (t18) |
+| target | specification | release 2.0 (r23) | new layout (r24, not a release) | release 3.0 (r25) |
 |---|---|---|---|---|
 | throughput | at most 4.0 clk_smp clocks per record | 4.00 | 4.00 | 4.00 |
 | power, bench workload, typical | at most 78.0 mW | 64.0 mW, clock 30.4 mW | 63.3 mW, clock 29.6 mW | 63.2 mW, clock 29.5 mW |
@@ -42,7 +41,7 @@ Release 2.0 from r23; the main line's new layout from r24 and, after the skew ro
 | DRC and LVS | the kit's decks | main rules clean, LVS clean | main rules clean, LVS clean | main rules clean, LVS clean |
 | outline | die 1660.32 x 2491.02 um, fixed | met, sized from the cell area | met, held by flow/config.mk | met |
 | scan, four-state reset, bench, coverage, mutants, equivalence, gate-level simulation | eight chains shift; no unknown control output; every run passes; 90% coverage | met | met | met |
-| sign-off | SIGNOFF PASS | PASS (both levels) | FAIL, goals (skew) | FAIL, record only (release 2.0's figures) |
+| sign-off | SIGNOFF PASS | PASS (both levels) | FAIL, goals (skew) | PASS, 29 passed; PASS with --release |
 
 ## Building and testing
 
@@ -52,9 +51,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff` on lock, design, bench, mutants and coverage, the four-state simulations and their bad inputs, the mutant survivors' claim checkers and the torn discard sample, which must pass on the RTL and fail on a copy without the two-sample rule (`make claims-bad`), the flow through placement with `signoff --early` and the floorplan check on good and broken floorplans, the spare report, and the layer XOR on generated layouts (`make layerxor-bad`, which must pass a metal-only change and fail a moved cell and a change on a held metal layer). It took 8 minutes 18 seconds on a clean clone of commit 61877b2 with an empty HOME.
+It runs `signoff` on lock, design, bench, mutants and coverage, the four-state simulations and their bad inputs, the mutant survivors' claim checkers and the torn discard sample, which must pass on the RTL and fail on a copy without the two-sample rule (`make claims-bad`), the flow through placement with `signoff --early` and the floorplan check on good and broken floorplans, the spare report, and the layer XOR on generated layouts (`make layerxor-bad`, which must pass a metal-only change and fail a moved cell and a change on a held metal layer). It took 7 minutes 47 seconds on a clean clone of commit becb021 with an empty HOME; the later commits change records and documents only.
 
-`make signoff` builds the layout to GDS with its ECO stage (`make eco`, whose last rounds move clock pins off long leaves and, for skew, past late leaf buffers), signs it off, and runs the own checks (`make own-checks`: clock report with the SRAM leads and slews, hold-buffer split, scan trace, SRAM paths, floorplan, scan shift and four-state simulations), their bad inputs (`make own-checks-bad`) and the hand-off views (`make views`) beside them. Every part runs, also after another has failed, and the target fails when any part fails. An own check's miss that stands in signoff/pending prints FAIL (pending) and does not fail the target. Each stage reruns only when the content of its inputs changes, and `build/` is a link to a folder outside the checkout, so that every build starts from the committed files. In release run r24 everything took 2 hours 34 minutes at 8 threads, without the skew round, which took 12 minutes in trial t18.
+`make signoff` builds the layout to GDS with its ECO stage (`make eco`, whose last rounds move clock pins off long leaves and, for skew, past late leaf buffers), signs it off, and runs the own checks (`make own-checks`: clock report with the SRAM leads and slews, hold-buffer split, scan trace, SRAM paths, floorplan, scan shift and four-state simulations), their bad inputs (`make own-checks-bad`) and the hand-off views (`make views`) beside them. Every part runs, also after another has failed, and the target fails when any part fails. An own check's miss that stands in signoff/pending prints FAIL (pending) and does not fail the target. Each stage reruns only when the content of its inputs changes, and `build/` is a link to a folder outside the checkout, so that every build starts from the committed files. In release run r25 everything took 2 hours 41 minutes at 8 threads.
 
 Other targets: `make clock-power` sums a database's power by clock, part of the tree, load and unit from the sign-off command's activity and instance power (flow/power_table.py); `make model` regenerates the committed test data; `make place` runs the flow through placement; `make flow-report` prints the placed timing and size.
 
