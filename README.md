@@ -38,7 +38,7 @@ Release 2.0 from its release run r23, the new layout's first release run r24 (no
 | port skew | 0.5 ns func, 1.2 ns shift | 0.262 ns | 0.316 ns func, 0.323 ns shift | 0.316 ns func, 0.322 ns shift |
 | electrical, routing, antennas | Liberty and SDC limits, no router violation, no antenna | met | met | met |
 | static IR drop | 3% per rail | 0.35% | 0.29% | 0.27% |
-| DRC and LVS | the kit's decks | main rules clean, LVS clean | main rules clean, LVS clean | main rules clean, LVS clean |
+| DRC and LVS | the kit's decks | main rules clean, LVS clean | main rules clean, LVS clean | main rules clean, LVS clean; extra rules clean on the same shapes (t18, runs/drc_extra_t18.rst) |
 | outline | die 1660.32 x 2491.02 um, fixed | met, sized from the cell area | met, held by flow/config.mk | met |
 | scan, four-state reset, bench, coverage, mutants, equivalence, gate-level simulation | eight chains shift; no unknown control output; every run passes; 90% coverage | met | met | met |
 | sign-off | SIGNOFF PASS | PASS (both levels) | FAIL, goals (skew) | PASS, 29 passed; PASS with --release |
