@@ -119,4 +119,20 @@ Before and after
      - 2 hours 34 minutes, one level
      - 2 hours 41 minutes, one level with the skew round
 
-Not run in r25: the kit's extra DRC rules (run on t18's GDS, the same shapes) and the clock power table.
+Clock power
+-----------
+
+`make clock-power FLOW_STAGE=6_final REPORT_VARIANT=eco FLOW_CORES=4` ran on r25's build after the run (1 minute 17 seconds), with sign-off's activity and typical extraction: 63.212 mW in all, as sign-off, and 29.613 mW in the clock cells. The parts of the clk_smp tree:
+
+.. code-block:: text
+
+     clock     part         cells  internal  switching    total
+     clk_smp   trunk          370     6.489      4.428   10.917
+     clk_smp   leaf          1048     5.096      5.214   10.311
+     clk_smp   delay           60     1.043      0.321    1.365
+     clk_smp   SRAM chain      35     0.308      0.155    0.463
+     clk_smp   gate clone    2257     4.631      0.724    5.356
+
+The clk_smp flops take 17.625 mW of internal power (8,661 flops) and the SRAM clock pins 8.135 mW. Every trunk buffer of clk_smp is an sg13g2_buf_16 (370), and its leaves are 1,013 sg13g2_buf_4 and 35 sg13g2_buf_16.
+
+Not run in r25: the kit's extra DRC rules (run on t18's GDS, the same shapes, runs/drc_extra_t18.rst).
