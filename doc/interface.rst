@@ -409,7 +409,7 @@ Each domain has its own active-low reset, and each is synchronized inside in bot
 - rst_sys_n low drops rec_valid right after the second clk_sys edge, and no record passes until it is released. The record in the output register is one of the 16 places and counts as discarded if it did not pass. The FIFO read pointer is not moved by the reset itself. After release the read side steps its pointer up to the write pointer that it sees on release, one record per clk_sys cycle with rec_valid low, discards those records and counts them in REC_DISCARDS. rec_valid can be high from the cycle after the last step.
 - Both pointers clear only while both resets are asserted together. The two must then overlap for at least 16 clk_sys cycles so that each side sees the other in reset. Single resets of clk_smp and clk_sys must be at least 8 clk_sys cycles apart, from the release of one to the assertion of the other, or one pointer can clear alone. Each side reads the other domain's reset through that domain's four-stage chain and its own two-stage synchronizer, so for up to four cycles of the released domain's clock and two of its own, 57 ns with clk_sys released first, it still takes the other domain to be in reset. The pointers and their synchronizers have no reset of their own, so at power-up both resets must be asserted together in this way.
 - presetn resets the APB half of the register bridge alone. A transfer on the bus is abandoned with the master. The held address, direction and write data are not reset, so a request that the clk_smp half is already executing completes with the values that software wrote, and a request that is still waiting (a LEVEL or CAL_SEL write, or a calibration MEM_CMD behind the loader) is cancelled when its request falls. A MEM_CMD whose memory access has started completes, and its address still advances. After presetn the bridge starts no request until the clk_smp half reports that it is idle.
-- While the clk_smp half is in reset, every APB transfer ends with pready and pslverr high without waiting for the clk_smp half. One that starts in reset takes two access cycles, and one already waiting ends in the access cycle after pclk sees the reset, which is three pclk edges after the clk_smp half enters reset. A transfer that rst_smp_n catches ends either with PSLVERR, which does not tell whether its access took place, or as executed, so a read without PSLVERR returns the register's value and a write to a read-only register still ends with PSLVERR. The flag that says so clears about four clk_smp edges and two pclk edges after rst_smp_n rises, so a transfer in the first pclk cycles after the release still ends with PSLVERR and changes nothing. After that reset a new request starts only when the clk_smp half is idle.
+- While the clk_smp half is in reset, every APB transfer ends with pready and pslverr high without waiting for the clk_smp half. One that starts in reset takes two access cycles. In functional mode presetn reaches the APB half through a four-stage synchronizer on pclk, so that half stays in reset, with pready low, until the fourth pclk edge that samples presetn high: a transfer whose setup cycle begins on the first such edge takes four access cycles, and one whose setup cycle begins on the second takes three. One already waiting ends in the access cycle after pclk sees the reset, which is three pclk edges after the clk_smp half enters reset. A transfer that rst_smp_n catches ends either with PSLVERR, which does not tell whether its access took place, or as executed, so a read without PSLVERR returns the register's value and a write to a read-only register still ends with PSLVERR. The flag that says so clears about four clk_smp edges and two pclk edges after rst_smp_n rises, so a transfer in the first pclk cycles after the release still ends with PSLVERR and changes nothing. After that reset a new request starts only when the clk_smp half is idle.
 - The SRAMs are never reset. Calibration settings and phase tables survive every reset.
 
 Where requests meet
